@@ -120,8 +120,8 @@ minimum length in the specification, section Resets.
 Scan
 ====
 
-The top has nine chains. Chain n runs from ``scan_in[n]`` through the top's own flops and then
-through chain n of stages 0 to 3 to ``scan_out[n]``. Chains 0 to 7 are on ``core_clk`` and chain 8 on
+The top has nine chains. Chain n runs from ``scan_in[n]`` through chain n of stages 0 to 3 and
+then through the top's own flops to ``scan_out[n]``. Chains 0 to 7 are on ``core_clk`` and chain 8 on
 ``ring_clk``. The four flops of the two reset synchronizers are not on any chain. In the placed
 databases each partition's core chains hold 625 or 626 flops and its ring chain 179, and the top's core
 chains hold 3,041 to 3,046 flops and its ring chain 850. The scan shift simulation (``make scan-sim``)

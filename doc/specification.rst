@@ -856,7 +856,8 @@ port is an M7 pin on the north edge above the middle channel, on the track neare
 die (x = 292.68 um), and the resets and ``ring_clk`` are M3 pins beside it. ``ring_in_*`` enters on
 the west edge at the height of the north strip, and ``ring_out_*`` leaves on the east edge in line with
 the last stage's ring pins. ``scan_en`` and ``scan_in`` are on the south edge at the foot of the west
-column, where every chain starts, and ``scan_out`` on the south edge below the last stage's scan pins.
+column, below the first stage's scan pins, and ``scan_out`` on the south edge below the last stage's
+scan pins, by the foot of the east column, where the top's own part of every chain starts and ends.
 
 Timing budgets
 ==============
@@ -1081,8 +1082,10 @@ Test
 Scan uses ``SDFHx1``, swapped in and stitched by the project's own script, because the flow's scan
 commands fail on this kit. Each partition has eight core chains (``scan_in[7:0]``, on ``core_clk``)
 and one ring chain (``scan_in[8]``, on ``ring_clk``), and its scan ports are declared in its RTL with
-``scan_out`` tied to 0 until stitching. The top concatenates chain n of its own flops and of stages 0
-to 3 from ``scan_in[n]`` to ``scan_out[n]``. The synchronizer flops are plain flops and join the chain
+``scan_out`` tied to 0 until stitching. The top concatenates chain n of stages 0 to 3 and of its own
+flops, in that order, from ``scan_in[n]`` to ``scan_out[n]``. With its own flops last, ``scan_in``
+drives the first stage as in the RTL, and only ``scan_out`` is rewired after synthesis, so that the
+equivalence of the netlist with the RTL reaches every partition input. The synchronizer flops are plain flops and join the chain
 of their clock. The four asynchronous flops of the two ``mat_reset_sync`` stay out of the chains,
 since ASAP7's scan flops have no asynchronous reset.
 

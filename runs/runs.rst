@@ -615,3 +615,35 @@ rounds took up to 35 minutes each, with one thread busy on the last marked regio
 Round 20, the last, was still running when these records were written, after 449 markers in round
 19, so the partition has no final views, GDS or sign-off run yet. A repair stage that routes again
 from the routed database is the next step.
+
+.. _stage-route-5a:
+
+stage-route-5a
+~~~~~~~~~~~~~~
+
+The flow of commit ``73b8ec7`` with one change to synthesis: each lookup's decoded byte select
+(``select.chosen``) kept as a net of its own (``setattr -set keep``), so that logic mapping would
+build the selection as one AND gate a vector bit and an OR tree a key bit. In stage-route-4 the
+markers lay at x 10 to 40 um, y 100 to 120 um, on nets of partial select decodes that the mapping
+had merged into the AND-OR trees of several lookups, each fanning out over 20 um.
+
+::
+
+   synthesis: 18,919 cells, 8,047 logic (19,218 and 8,483 without the change)
+   placement: setup WNS -2.6 ps, TNS -3.7 ps
+   clock trees: setup WNS -6.5 ps, TNS -106.4 ps
+   global route: setup WNS 0.1 ps, TNS 0.0 ps; overflow 0
+   cells 25,471, cell area 3,975.5 um2, SLVT 23.7%, utilization 58.19%
+
+Router markers, with stage-route-4's of the same round in brackets:
+
+::
+
+   0: 21,251 (20,790), 1: 12,318 (10,725), 2: 12,160 (10,458)
+   3: 6,545 (5,096), 4: 5,092 (3,696), 5: 4,059 (3,086)
+
+The markers stayed in the same place, behind the vector pins, and every round ended with more of
+them than in stage-route-4, so the run was stopped after round 5 and the change was not kept. A
+second variant on this netlist, which held back 0.3 of M2 to M4 from the global router over the
+vector's entry, overflowed there (245 gcells) and lost 84 ps of setup before repair; it was stopped
+in global routing.

@@ -70,9 +70,9 @@ reason = "the ring side copies the held result register only after its synchroni
 # Scan flops and chains are put in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "the top's scan flops are swapped in after placement and stitched by location between the last stage and the scan outputs"
 
 # Port budgets beyond the specification's, as the SDC writes them
 [[timing.port]]

@@ -16,7 +16,9 @@ if {![grt::have_routes]} {
 
 # Route in detail on the layers that set_routing_layers gave, M2 to M5. The router stops after a
 # fixed number of rounds, so that a run that does not converge still ends with its markers reported.
-set route_iterations 20
+# Behind the vector pins the markers fell slowly after round 10, each round then taking 10 to 35
+# minutes on one thread (1,370 markers after round 10 and 449 after round 19 in stage-route-4).
+set route_iterations 10
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $route_iterations \
   -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]

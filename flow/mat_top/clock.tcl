@@ -225,3 +225,64 @@ proc estimate_clock_parasitics {} {
   estimate_parasitics -placement
   htree_parasitics
 }
+
+# Give each register whose clock pin lies farther than a reach from its net's driver a chain of
+# repeaters, spaced along the path from the driver, the last beside the register. Buffers of the
+# trees and macros are not sinks here, so that the trees' own hauls keep their spacing. Nets of the H-tree and other
+# nets that may not be touched are left alone. Returns the number of sinks so served.
+proc buffer_far_clock_sinks {block reach spacing cell} {
+  set served 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] \
+        && [odb::dbStringProperty_find $net htree_route] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x0 [to_um [$box xCenter]]
+    set y0 [to_um [$box yCenter]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x1 [to_um [$box xCenter]]
+      set y1 [to_um [$box yCenter]]
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set hops [expr {int(ceil($distance / $spacing))}]
+      for {set hop 1} {$hop <= $hops} {incr hop} {
+        # Along the x leg first, then the y leg
+        set along [expr {$distance * $hop / $hops}]
+        set dx [expr {abs($x1 - $x0)}]
+        if {$along <= $dx} {
+          set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+          set y $y0
+        } else {
+          set x $x1
+          set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+        }
+        set name clock_reach_[incr ::clock_reach_count]
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name $name -net_name ${name}_net
+        [$iterm getNet] setSigType CLOCK
+      }
+      incr served
+    }
+  }
+  return $served
+}

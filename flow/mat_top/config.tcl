@@ -68,11 +68,22 @@ set htree_segment 5.0
 
 # Register trees, balanced to the partitions' registers by delay buffers at their feeds
 set register_clock_layer M5
+
+# Wire resistance in kohm/um and capacitance in fF/um with which the clock stage estimates the
+# register trees. The sign-off extraction of the routed top (top-route-4) gave the column feeds'
+# hauls, 72 um on M4, 19.2 ohm/um and 0.073 fF/um, where the platform's M5 figure is 0.172 fF/um:
+# estimated with that, the columns' registers came out 85 to 97 ps later than extracted at SS, and
+# the balancing left them that much early.
+set register_clock_wire_rc {0.0193 0.073}
 set register_clock_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set register_feed_cell BUFx12_ASAP7_75t_L
 set register_feed_height 4.0
 set register_haul_spacing 90.0
 set clock_padding_cell BUFx2_ASAP7_75t_L
+# A clock sink farther than this from its driver gets repeaters at this spacing
+set clock_sink_reach 60.0
+set clock_repeater_spacing 60.0
+set clock_repeater_cell BUFx4_ASAP7_75t_L
 set clock_padding_tolerance 5.0
 set max_clock_padding 40
 set clock_sample_size 200

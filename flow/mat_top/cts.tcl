@@ -19,7 +19,7 @@ read_constraints $::env(SDC_FILE)
 asap7_set_routing $top_layer
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $register_clock_layer
+set_wire_rc -clock -resistance [lindex $register_clock_wire_rc 0] -capacitance [lindex $register_clock_wire_rc 1]
 
 # Find the partitions, the edges of the columns and the feed of the top's own registers
 set stages [lsort -dictionary [macro_names $partition]]
@@ -133,6 +133,13 @@ estimate_clock_parasitics
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $register_clock_cells -root_buf [lindex $register_clock_cells 0] \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# Buffer the long leaf wires that the clustering leaves, such as the ring clock's wires to the
+# reset registers beside each partition, whose clock slew was 233 ps in the routed top: each sink
+# farther than the limit from its driver gets a chain of repeaters along the way. The H-tree nets
+# are kept as laid, and repair_clock_nets stops at them (RSZ-3006).
+set far_sinks [buffer_far_clock_sinks $block $clock_sink_reach $clock_repeater_spacing $clock_repeater_cell]
+puts "Clock: $far_sinks sinks beyond $clock_sink_reach um from their drivers given repeaters"
 detailed_placement
 estimate_clock_parasitics
 
@@ -262,19 +269,33 @@ puts $channel "delay buffers $padding"
 close $channel
 report_timing_summary $reports/4_1_cts.rpt "clock tree"
 
-# Keep the resizer off every net that reaches a partition. The nets between partitions cross the
-# channels as straight wires, and the partitions' own port budgets cover the timing at their pins.
-set into_partitions 0
+# Keep the resizer off the nets from one partition to the next: they cross the channels as straight
+# wires, and the partitions' port budgets cover their timing at both ends. The nets between a
+# partition and the top's own cells are repaired like any other, since the specification's timing
+# budgets leave the hold delay on the nets into the partitions to the top.
+set between_partitions 0
 foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set partition_pins 0
+  foreach iterm $iterms {
     if {[[[$iterm getInst] getMaster] getName] eq $partition} {
-      $net setDoNotTouch 1
-      incr into_partitions
-      break
+      incr partition_pins
     }
   }
+  if {$partition_pins == [llength $iterms]} {
+    $net setDoNotTouch 1
+    incr between_partitions
+  }
 }
-puts "Repair: $into_partitions nets at the partitions' pins left as they are"
+puts "Repair: $between_partitions nets from partition to partition left as they are"
+
+# Repair slew, capacitance and fanout, now also on the nets at the partitions' pins
+repair_design -verbose
+detailed_placement
+estimate_clock_parasitics
 
 # Repair setup, then hold at both corners. The scan enable is left free, so that the shift paths
 # get their hold repair too.

@@ -50,25 +50,26 @@ foreach flop $flops {
 }
 puts "Scan: [dict size $first_stages] synchronizer first stages"
 
-# Put the top's own flops at the head of each chain, between the scan input and the first stage,
-# which passes the chain on through the other stages to the scan output
-proc stitch_ahead_of_stage {block flops scan_in stage enable_net} {
-  set in_term [$block findBTerm $scan_in]
-  set stage_term [[$block findInst $stage] findITerm $scan_in]
-  if {$in_term eq "NULL" || $stage_term eq "NULL"} {
-    error "$scan_in is missing at the top or at $stage"
+# Put the top's own flops at the tail of each chain, between the last stage and the scan output.
+# The scan input then drives the first stage as in the RTL, and only the scan outputs are rewired,
+# so that the netlist's partition inputs stay those of the RTL.
+proc stitch_after_stage {block flops scan_out stage enable_net} {
+  set out_term [$block findBTerm $scan_out]
+  set stage_term [[$block findInst $stage] findITerm $scan_out]
+  if {$out_term eq "NULL" || $stage_term eq "NULL"} {
+    error "$scan_out is missing at the top or at $stage"
   }
-  set net [$in_term getNet]
-  if {$net ne [$stage_term getNet]} {
-    error "$scan_in does not drive $stage/$scan_in"
+  set net [$stage_term getNet]
+  if {$net ne [$out_term getNet]} {
+    error "$stage/$scan_out does not drive $scan_out"
   }
-  $stage_term disconnect
+  $out_term disconnect
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $enable_net
     set net [pin_net $inst QN]
   }
-  $stage_term connect $net
+  $out_term connect $net
 }
 
 # Distance of a point along the top's own cell area, which runs like a U: up the west column,
@@ -84,15 +85,15 @@ proc distance_along {x y west east strip} {
 }
 
 # Order flops into chains that each run out along the U and back, taking every chain's own
-# share of flops in turn, so that no chain has a long hop and each starts and ends by the first
-# stage's scan pins at the foot of the west column
+# share of flops in turn, so that no chain has a long hop and each starts and ends by the last
+# stage's scan pins at the foot of the east column
 proc order_chains_along {flops count west east strip} {
   set located {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     lappend located [list $inst [distance_along [to_um $x] [to_um $y] $west $east $strip]]
   }
-  set located [lsort -real -index 1 $located]
+  set located [lsort -real -decreasing -index 1 $located]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set out {}
@@ -114,6 +115,7 @@ proc order_chains_along {flops count west east strip} {
 # Find the column and strip edges from the partitions
 set stage_names [lsort -dictionary [macro_names $partition]]
 set first_partition [lindex $stage_names 0]
+set last_partition [lindex $stage_names end]
 set west_edge [to_um [[[$block findInst $first_partition] getBBox] xMin]]
 set east_edge [to_um [[[$block findInst [lindex $stage_names end]] getBBox] xMax]]
 set strip_edge [to_um [[[$block findInst $first_partition] getBBox] yMax]]
@@ -132,8 +134,8 @@ foreach {clock count first_port} $chain_plan {
   set chain_index $first_port
   foreach chain [order_chains_along $members $count $west_edge $east_edge $strip_edge] {
     set chain [keep_synchronizer_off_end $chain $first_stages]
-    stitch_ahead_of_stage $block $chain "scan_in\[$chain_index\]" $first_partition $enable_net
-    puts "Scan: chain $chain_index on $clock, [llength $chain] flops ahead of $first_partition"
+    stitch_after_stage $block $chain "scan_out\[$chain_index\]" $last_partition $enable_net
+    puts "Scan: chain $chain_index on $clock, [llength $chain] flops after $last_partition"
     incr stitched [llength $chain]
     incr chain_index
   }
