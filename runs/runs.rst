@@ -647,3 +647,44 @@ them than in stage-route-4, so the run was stopped after round 5 and the change 
 second variant on this netlist, which held back 0.3 of M2 to M4 from the global router over the
 vector's entry, overflowed there (245 gcells) and lost 84 ps of setup before repair; it was stopped
 in global routing.
+
+.. _stage-route-5:
+
+stage-route-5
+~~~~~~~~~~~~~
+
+The flow of commit ``cfbd13d``: stage-route-4's netlist and placement, with the detailed route
+stopped after round 10, then fill, final views, extraction and GDS.
+
+::
+
+   placement: setup WNS -0.1 ps, TNS -0.1 ps
+   clock trees: setup WNS -2.5 ps, TNS -58.9 ps
+   branch means 355.9 to 384.0 ps at SS, 139 balance buffers
+   hold cells: 533 beside the key registers, 2,095 from the repair
+   global route: setup WNS 6.0 ps, TNS 0.0 ps; overflow 0
+   cells 26,086, cell area 3,996.0 um2, SLVT 19.1%, utilization 58.26%
+
+Router markers, round by round, with stage-route-4's in brackets:
+
+::
+
+   0: 21,130 (20,790), 1: 10,941 (10,725), 2: 10,364 (10,458), 3: 5,521 (5,096)
+   4: 4,036 (3,696), 5: 3,291 (3,086), 6: 2,715 (2,681), 7: 2,425 (2,565)
+   8: 2,082 (2,374), 9: 1,836 (2,072), 10: 1,337 (1,370)
+
+The 1,337 markers left are 576 end-of-line keep-outs, 381 shorts, 156 spacings, 148 end-of-line
+spacings and 76 cut spacings and shorts; 1,242 of them lie at x 10 to 40 um, y 100 to 120 um,
+behind the vector pins. The final stage's own timing, on its extracted parasitics with SS and FF
+loaded:
+
+::
+
+   routed: setup WNS -1.0 ps, TNS -1.0 ps
+   hold: worst -66.3 ps (scan_in[0] to u_config.select[8]), TNS -6,189.4 ps;
+   the vector's input paths to u_key.u_vector miss by up to 53.9 ps
+
+The hold misses on the input paths, which the clock-tree and global-route stages had met, show that
+the placement-time estimate of the clock wires does not hold after extraction; the top's register
+trees showed the same (see top-route-5). The cell counts of ``6_final_cells.rpt`` include the
+377,465 fillers.

@@ -119,3 +119,7 @@ driver = "BUFx2_ASAP7_75t_R"
 module = "mat_ring_node"
 text = ["if (acknowledge_seen) begin", "RING_HOLD: begin", "if (!acknowledge_seen) begin"]
 reason = "RING_HOLD is entered only when a command is accepted while the acknowledge from before a ring reset is still seen high, which a ring reset of the specification's minimum length rules out (specification, section Minimum lengths). The state stays to protect the handshake from a shorter reset. The same two tests of the acknowledge stand in RING_REQUEST and RING_COMPLETE, where the bench covers them, and these texts leave them out as well"
+
+# Power from the workload run, with the ring clock at the period that the func mode signs off
+[power]
+workload = "test=workload +ring_ns=10"

@@ -22,6 +22,9 @@ module mat_tb;
   longint core_high;
   longint ring_high;
   longint core_limit;
+  // The tests' watchdog limits count core cycles at the default ring period of 2.3 ns; a slower
+  // ring, given by +ring_ns, stretches the ring-bound parts of a run, so the limit grows with it
+  real watchdog_scale;
 
   // Ports
   logic core_clk;
@@ -162,6 +165,7 @@ module mat_tb;
     if (!$value$plusargs("ring_ns=%f", ring_ns)) ring_ns = (test_name == "match" || test_name == "update") ? 1.0 : 2.3;
     core_period = longint'(period_ns * 1000.0);
     ring_period = longint'(ring_ns * 1000.0);
+    watchdog_scale = ring_ns > 2.3 ? ring_ns / 2.3 : 1.0;
     core_high = core_period / 2;
     ring_high = ring_period / 2;
     void'($urandom(seed * 7919 + test_name.len() * 104729 + int'(test_name.getc(0))));
@@ -272,7 +276,7 @@ module mat_tb;
     end
     hdr_in_valid = item.valid;
     model.drive_header(c + 1, item.valid, item.vec);
-    if (c >= core_limit) begin
+    if (c >= longint'(core_limit * watchdog_scale)) begin
       bench_fail($sformatf("watchdog: %0d core cycles", c));
       finish_run();
     end
