@@ -292,8 +292,12 @@ foreach net [$block getNets] {
 }
 puts "Repair: $between_partitions nets from partition to partition left as they are"
 
-# Repair slew, capacitance and fanout, now also on the nets at the partitions' pins
+# Repair slew, capacitance and fanout, now also on the nets at the partitions' pins, with the scan
+# enable free: under its case analysis the resizer skips the enable's net, whose wire to the
+# partitions then kept a 1.65 ns slew (top-route-5)
+unset_case_analysis [get_ports scan_en]
 repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_clock_parasitics
 

@@ -63,7 +63,10 @@ proc stitch_after_stage {block flops scan_out stage enable_net} {
   if {$net ne [$out_term getNet]} {
     error "$stage/$scan_out does not drive $scan_out"
   }
+  # The stage's net takes a name of its own, since the port's name goes with the port to the
+  # chain's last net; two nets of the port's name would fight in the netlist
   $out_term disconnect
+  $net rename "scan_chain_${stage}_[string map {[ _ ] {}} $scan_out]"
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $enable_net
