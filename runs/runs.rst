@@ -146,6 +146,42 @@ router's markers.
      - 0
      - 0 markers
      - 3,514.0 (clock trees)
+   * - `stage-route-5a`_
+     - mat_stage
+     - detailed route, stopped after round 5
+     - 0.1 (global route)
+     - 0.0 (global route)
+     - not judged
+     - 0
+     - 4,059 after round 5
+     - 3,975.5 (global route)
+   * - `stage-route-5`_
+     - mat_stage
+     - GDS, detailed route of 10 rounds
+     - -54.2 (sign-off)
+     - -534 (sign-off, 29 endpoints)
+     - -10.7 at FF (sign-off)
+     - 0
+     - 1,337 markers
+     - 3,996.0 (global route)
+   * - `top-route-5`_
+     - mat_top
+     - GDS, on the partition's final views
+     - 30.6 (flow)
+     - 0.0 (flow)
+     - -41.4 at SS (sign-off)
+     - 0
+     - 0 markers
+     - 3,502.8 (clock trees)
+   * - `top-route-6`_
+     - mat_top
+     - GDS, on the partition's final views
+     - 35.1 (flow)
+     - 0.0 (flow)
+     - see the record
+     - 0
+     - 0 markers
+     - 3,503.7 (clock trees)
 
 The records
 -----------
@@ -688,3 +724,79 @@ The hold misses on the input paths, which the clock-tree and global-route stages
 the placement-time estimate of the clock wires does not hold after extraction; the top's register
 trees showed the same (see top-route-5). The cell counts of ``6_final_cells.rpt`` include the
 377,465 fillers.
+
+Whole sign-off of this partition, ``signoff run signoff/mat_stage.toml --record`` on commit
+``dfd5ac8`` (figures in ``runs/signoff.csv``), ended SIGNOFF OPEN, with every miss on the pending
+list:
+
+::
+
+   PASS  lock, size, structure, design, placement, equiv, rtl, crossings, grid, parasitics,
+         corners, macros, bench, power (66.6 mW), ir, clocks, constrained, exceptions, sdc,
+         coverage, gatesim, mutants
+   OPEN  routing: the router's 1,337 markers, and 362 shorts
+   OPEN  drc: 129 violations of M4, M5, V3 and V4 at x 22 to 34 um, y 97 to 119 um
+   OPEN  lvs: 120 shorts at the same markers
+   OPEN  slack: setup -54.2 ps at SS, vec_in_data[55] to u_key.lookup[2].key_q[7], 29 endpoints;
+         hold -4.3 ps at SS and -10.7 ps at FF on shift paths; output hold -6.9 ps at FF,
+         432 of 587 outputs
+   OPEN  electrical: slew 447 ps at lookup[9]'s bitmap registers' scan enable, 151 pins at SS;
+         200 vector inputs meet logic with no buffer
+
+An earlier whole run on commit ``cfbd13d`` failed power and ir: the workload ran the ring clock at
+2.3 ns, where the func mode signs it off at 10 ns. With the ring at 10 ns the workload then hit the
+bench's 40,000-cycle watchdog, which now grows with the ring period; power and ir then passed.
+
+.. image:: pictures/mat_stage_route.png
+   :width: 300
+
+.. image:: pictures/mat_stage_route_vector_entry.png
+   :width: 300
+
+The second picture is the vector's entry, x 0 to 60 um and y 80 to 170 um, where the markers lie.
+
+.. _top-route-5:
+
+top-route-5
+~~~~~~~~~~~
+
+The top of commit ``c491e2f`` on the final views of stage-route-5, each corner's timing view written
+in a session of its own: nets from the top's cells into the partitions repaired like any other,
+repeaters for registers more than 60 um from their clock driver, the register trees estimated with
+the wire figures that sign-off extracted for the routed hauls (19.3 ohm/um, 0.073 fF/um), and the
+top's scan flops after the last stage. A trial of the clock-stage changes on the older views
+(``build/mat_top_fix``) showed that repeaters on every far sink, tree buffers included, put the
+columns at 757 and 788 ps; they now serve registers only.
+
+::
+
+   placement: setup WNS 77.9 ps, TNS 0.0 ps
+   H-tree: ss: tap arrivals 207.5 207.5 207.6 207.6 ps, spread 0.1 ps (estimate)
+   clock trees: ss: ingress 522.6, egress 519.1, strip 515.3 ps; ff: 307.1, 306.5, 295.0 ps
+   delay buffers ingress 4, egress 4, strip 9; 12 registers given repeaters
+   repaired: setup WNS 4.1 ps; hold buffers 2,157 (6.3% of 3,502.8 um2)
+   global route: setup WNS -77.1 ps on the global-route estimate, 4.1 ps on the clock stage's
+   detailed route: 0 markers; final: setup WNS 30.6 ps, TNS 0.0 ps
+   VDD: worst static drop 2.020%, VSS: 3.020% (flow analysis, top cells and register files only)
+
+The first global route stopped at the stage's gate (-77.1 ps against a limit of 60 ps): its estimate
+clocked ``ingress_data[481]`` at 688 ps at SS, where the clock stage had 523 ps. The gate now times
+again on the clock stage's estimate before it stops.
+
+A whole sign-off run was stopped after 20 of its checks, when two faults of this build were found:
+
+::
+
+   PASS  placement, size, design, grid, parasitics, corners, crossings, constrained, exceptions, sdc
+   PASS  equiv, rtl apart from their void pending rows: the partition inputs now match
+   FAIL  structure: scan_out[0] to [8] each had two nets of its name, which can fight
+   OPEN  clocks: port skew 124.9 ps at SS, 2 of 1,090 port registers over (ingress_valid at
+         426.9 ps against a mean of 551.8 ps, and hdr_out_valid); clock slew 102.7 ps at TT
+         at u_packet_bank1.sum_value[52]/CLK, 64 of 4,741 pins over
+   OPEN  electrical: slew 1.652 ns at wire5067/A, on the scan enable's wire to the partitions
+   OPEN  slack: hold -41.4 ps at SS, -21.0 ps at FF, hdr_out_valid to u_byte_bank3.sum_value[36]/SI,
+         354 endpoints at SS
+
+Flat timing stopped on 27 nets without parasitics, the first at the output buffer ``output4926``;
+whether the doubled scan_out names caused it was not traced. The two faults above are mended in
+commit ``dfd5ac8`` (top-route-6).
