@@ -753,7 +753,7 @@ bench's 40,000-cycle watchdog, which now grows with the ring period; power and i
 .. image:: pictures/mat_stage_route_vector_entry.png
    :width: 300
 
-The second picture is the vector's entry, x 0 to 60 um and y 80 to 170 um, where the markers lie.
+The second picture is the vector's entry, x 0 to 60 um and y 77 to 170 um, where the markers lie.
 
 .. _top-route-5:
 
@@ -800,3 +800,65 @@ A whole sign-off run was stopped after 20 of its checks, when two faults of this
 Flat timing stopped on 27 nets without parasitics, the first at the output buffer ``output4926``;
 whether the doubled scan_out names caused it was not traced. The two faults above are mended in
 commit ``dfd5ac8`` (top-route-6).
+
+.. _top-route-6:
+
+top-route-6
+~~~~~~~~~~~
+
+The top of commit ``dfd5ac8``: top-route-5 with the last stage's scan nets renamed, and the clock
+stage's repair_design run with the scan enable free.
+
+::
+
+   placement: setup WNS 77.9 ps; H-tree: tap arrivals 207.5 to 207.6 ps at SS (estimate)
+   clock trees: ss: ingress 522.6, egress 519.1, strip 515.3 ps; ff: 307.1, 306.5, 295.0 ps
+   repaired: setup WNS 4.1 ps; hold buffers 2,157 (6.3% of 3,503.7 um2); 24,081 cells
+   global route: -77.1 ps on its own estimate, 4.1 ps on the clock stage's; 0 overflow
+   detailed route: 0 markers; final: setup WNS 35.1 ps, TNS 0.0 ps
+   VDD: worst static drop 2.020%, VSS: 3.020% (flow analysis, top cells and register files only)
+
+Flat timing (``make flat-timing``: both final netlists, the top's SPEF and the partition's SPEF for
+each instance, 5% OCV), and the own checks (``make signoff-checks``) on these views:
+
+::
+
+   func SS: setup WNS -41.8 ps, TNS -470.2 ps; hold WNS -38.3 ps, TNS -3,529.3 ps
+   func FF: setup WNS 229.7 ps; hold WNS -19.1 ps, TNS -772.0 ps
+   shift SS and FF: setup met; hold -38.3 ps and -19.1 ps
+   tap spread: 0.4 ps at SS, 0.3 ps at FF (limit 15 ps)                       ok
+   clock skew: 242.5 ps at SS, 163.3 ps at FF (limit 100 ps)                   MISS
+   insertion delay: 696.6 ps at SS, at u_core_reset_sync's first stage;
+                    437.2 ps at FF (limit 600 ps)                              MISS at SS
+   hold buffers: partition 5.82%, top 6.28% of cell area (limit 10%)           ok
+   SLVT: partition 19.10%, top 8.45% of cells (limit 35%)                      ok
+   partition utilization 58.26% (53% to 60%), core height over width 1.87       ok
+   channels between the partitions: 9.936 um each (limit 10.0 um)             ok
+
+A whole sign-off run, ``signoff run signoff/mat_top.toml -j 12 --record``, reported 21 checks and
+was then ended by the machine's out-of-memory killer, which stopped the sign-off process at 43 GB
+while its ir, routing and drc checks ran; it wrote no verdict and no row of ``runs/signoff.csv``.
+There was no time left in the session to repeat it with fewer cores.
+
+::
+
+   PASS  lock, placement, size, structure, design, grid, parasitics, crossings, corners,
+         constrained, exceptions, sdc, coverage, bench, macros
+   PASS  equiv, rtl, power apart from their pending rows, which this run made void
+   OPEN  slack: setup met; hold -38.3 ps at SS, -27.6 ps at TT, -19.1 ps at FF,
+         hdr_out_valid to u_byte_bank3.sum_value[36]/SI, 356 endpoints at SS
+   OPEN  clocks: port skew 125.3 ps at SS, 89.7 ps at TT, 68.9 ps at FF, at ingress_valid and
+         hdr_out_valid only (2 of 1,090 port registers); clock slew 102.7 ps at TT, 50 pins
+   OPEN  electrical: slew 1.415 ns at wire5197/A, 8 pins at SS
+   not reported: ir, routing, drc, lvs, gatesim, mutants, levels, record
+
+The latest register at SS is the core reset synchronizer's first stage, one of the 12 registers that
+the clock stage now gives repeaters for their distance from the tree; flat timing and sign-off put it
+at 696.6 ps, about 145 ps after the mean. The earliest is ``ingress_valid``, alone on a short branch
+at the head of the west column.
+
+.. image:: pictures/mat_top_route_6.png
+   :width: 600
+
+.. image:: pictures/mat_top_congestion_6.png
+   :width: 600
