@@ -838,7 +838,7 @@ each instance, 5% OCV), and the own checks (``make signoff-checks``) on these vi
 A whole sign-off run, ``signoff run signoff/mat_top.toml -j 12 --record``, reported 21 checks and
 was then ended by the machine's out-of-memory killer, which stopped the sign-off process at 43 GB
 while its ir, routing and drc checks ran; it wrote no verdict and no row of ``runs/signoff.csv``.
-There was no time left in the session to repeat it with fewer cores.
+It has not been repeated, with fewer cores or otherwise.
 
 ::
 

@@ -22,7 +22,8 @@ and the top on that partition's final views, each corner's timing view written i
 own (top-route-6). The partition's whole `signoff` run ended SIGNOFF OPEN, every miss on the pending
 list. The top's whole run reported 21 checks and was then ended by the machine's out-of-memory killer
 (the sign-off process at 43 GB) during its ir, routing and drc checks, so ir, routing, drc, lvs,
-gatesim, mutants, levels and record are not judged on this top and stand as pending rows. Flat timing
+gatesim, levels and record are not judged on this top and stand as pending rows; mutants passed in
+CI's function run on commit `dfd5ac8`. Flat timing
 and the own checks ran on the final views of both levels. Every known miss stands in
 `signoff/pending`.
 
