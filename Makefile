@@ -41,11 +41,11 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# Run one OpenROAD stage with its log, showing the log's end on a failure
+# Run one OpenROAD stage with its log, showing the log's end on a failure, with settings $(3)
 define openroad_stage
 @mkdir -p $(STAGE_LOGS)
 @echo "mat_stage: $(1)"
-@BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(MAT_STAGE_FUNC_SDC) QT_QPA_PLATFORM=offscreen \
+@BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(MAT_STAGE_FUNC_SDC) $(3) QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -threads $(THREADS) -no_init -exit $(2) > $(STAGE_LOGS)/$(1).log 2>&1 \
   || { tail -n 30 $(STAGE_LOGS)/$(1).log; echo "mat_stage: $(1) failed, see $(STAGE_LOGS)/$(1).log"; exit 1; }
 endef
@@ -110,20 +110,33 @@ $(STAGE_DIR)/5_2_route.stamp: $(STAGE_DIR)/5_1_grt.odb FORCE
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_2_route.stamp
 	$(call openroad_stage,5_2_route,flow/mat_stage/route.tcl)
 
-# Timing ECO on the routed design, on its extracted parasitics
+# Timing ECO on the routed design, on its extracted parasitics, in two rounds: the second sees the
+# extracted wires of the nets that the first created
+ECO_FILES := flow/mat_stage/eco.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl $(MAT_STAGE_SDC) $(STAGE_FILES)
+
+define eco_round
+@echo "mat_stage: $(1)_extract"
+@EXTRACT_FROM=$(STAGE_DIR)/$(1).odb EXTRACT_TO=$(STAGE_DIR)/$(1).spef \
+  $(OPENROAD) -threads $(THREADS) -no_init -exit flow/scripts/extract.tcl > $(STAGE_LOGS)/$(1)_extract.log 2>&1 \
+  || { tail -n 30 $(STAGE_LOGS)/$(1)_extract.log; echo "mat_stage: $(1)_extract failed"; exit 1; }
+$(call openroad_stage,$(2),flow/mat_stage/eco.tcl,ECO_FROM=$(1) ECO_TO=$(2))
+@cat $(STAGE_DIR)/reports/$(2)_before.rpt $(STAGE_DIR)/reports/$(2).rpt
+endef
+
 $(STAGE_DIR)/5_3_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
-	$(call content_stamp,$< flow/mat_stage/eco.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl $(MAT_STAGE_SDC) $(STAGE_FILES),$(SETTINGS))
+	$(call content_stamp,$< $(ECO_FILES),$(SETTINGS))
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_3_eco.stamp
-	@echo "mat_stage: 5_2_extract"
-	@EXTRACT_FROM=$(STAGE_DIR)/5_2_route.odb EXTRACT_TO=$(STAGE_DIR)/5_2_route.spef \
-	  $(OPENROAD) -threads $(THREADS) -no_init -exit flow/scripts/extract.tcl > $(STAGE_LOGS)/5_2_extract.log 2>&1 \
-	  || { tail -n 30 $(STAGE_LOGS)/5_2_extract.log; echo "mat_stage: 5_2_extract failed"; exit 1; }
-	$(call openroad_stage,5_3_eco,flow/mat_stage/eco.tcl)
-	@cat $(STAGE_DIR)/reports/5_3_eco_before.rpt $(STAGE_DIR)/reports/5_3_eco.rpt
+	$(call eco_round,5_2_route,5_3_eco)
+
+$(STAGE_DIR)/5_4_eco.stamp: $(STAGE_DIR)/5_3_eco.odb FORCE
+	$(call content_stamp,$< $(ECO_FILES),$(SETTINGS))
+
+$(STAGE_DIR)/5_4_eco.odb: $(STAGE_DIR)/5_4_eco.stamp
+	$(call eco_round,5_3_eco,5_4_eco)
 
 # Final database, netlist, parasitics and timing on them
-$(STAGE_DIR)/6_final.stamp: $(STAGE_DIR)/5_3_eco.odb FORCE
+$(STAGE_DIR)/6_final.stamp: $(STAGE_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$< flow/mat_stage/final.tcl $(MAT_STAGE_SDC) $(STAGE_FILES),$(SETTINGS))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.spef &: $(STAGE_DIR)/6_final.stamp
@@ -150,7 +163,7 @@ mat_stage-place: $(STAGE_DIR)/3_place.odb
 mat_stage-cts: $(STAGE_DIR)/4_cts.odb
 mat_stage-grt: $(STAGE_DIR)/5_1_grt.odb
 mat_stage-route: $(STAGE_DIR)/5_2_route.odb
-mat_stage-eco: $(STAGE_DIR)/5_3_eco.odb
+mat_stage-eco: $(STAGE_DIR)/5_4_eco.odb
 mat_stage-final: $(STAGE_DIR)/6_final.gds
 
 # Hold the placed design to the floorplan and scan targets

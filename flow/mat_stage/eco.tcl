@@ -11,9 +11,25 @@ set reports $build_dir/reports
 set eco_hold_margin 3
 set eco_route_iterations 10
 
+# Setup margin in ps for the ECO's repairs. The changed nets' new routes took the repaired setup from
+# +4.1 ps to -23.2 ps in stage-route-9's first ECO, where every net was routed again.
+set eco_setup_margin 10
+
+# Output buffers from fast to slow, and the setup slack that an output needs before it takes a delay
+# cell, which costs about 34 ps at SS
+set output_buffer_flavours {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set output_delay_reserve 40
+
+# The stage runs in rounds, each a stage of its own that reads the last one's database and the
+# parasitics extracted from it: the repair times the nets that it creates on a wire-load model, and
+# in stage-route-9's first round a slew buffer's new net of 65 ps took the repaired setup from
+# +10.6 ps to -24.3 ps once routed. The next round sees that wire.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+
 # Read the routed design at SS and FF, without its fillers, so that the repair finds free sites
 asap7_read_views {ss ff}
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
 asap7_set_routing $top_layer
 set_dont_use $dont_use_cells
@@ -29,12 +45,24 @@ remove_fillers
 # drops the router's patches from the database, and the detailed router, run after it in the same
 # session, then reported 836,104 markers where the route stage had left 1,337.
 source $platform_dir/setRC.tcl
-read_spef $build_dir/5_2_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/$eco_from.spef
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-report_timing_summary $reports/5_3_eco_before.rpt "routed, before the ECO"
-report_hold_summary $reports/5_3_eco_before.rpt "routed, before the ECO"
+report_timing_summary $reports/${eco_to}_before.rpt "routed, before the ECO"
+report_hold_summary $reports/${eco_to}_before.rpt "routed, before the ECO"
 
+# Keep the stored global routes and the wires of every net that the repair leaves alone, and route
+# only the changed nets again (flow/scripts/eco.tcl)
+if {![grt::have_routes]} {
+  error "$eco_from.odb holds no global routes"
+}
+global_route -start_incremental
+set snapshot [eco_snapshot $block]
+
+# Setup repair leaves buffers in place: its buffer removal crashed in the second round of stage-route-9
+# (a segmentation fault in the resizer's slew estimate after a removal, rsz::Resizer::stitchTrees).
 # Repair slew and capacitance with the scan enable free, since under its case analysis the
 # resizer leaves the enable's nets alone (447 ps slew at lookup[9]'s bitmap registers in
 # stage-route-5); then setup at SS, hold at SS and FF with the scan enable free and the kit's hold
@@ -42,38 +70,45 @@ report_hold_summary $reports/5_3_eco_before.rpt "routed, before the ECO"
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 30 -verbose
-set output_hold [delay_before_outputs $block * BUFx2_ASAP7_75t_R $eco_hold_margin 3 output_hold]
+
+# Hold at the outputs, where repair_timing leaves the misses standing: first a slower flavour of
+# each short output's buffer while setup holds, then a delay cell where setup has room for one
+set swapped [slow_output_drivers $block * $output_buffer_flavours $eco_hold_margin 0]
+puts "ECO: $swapped output buffers swapped to a slower flavour"
+set output_hold [delay_before_outputs $block * BUFx2_ASAP7_75t_R $eco_hold_margin 3 output_hold $output_delay_reserve]
 puts "ECO: $output_hold delay cells before the outputs"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+report_timing_summary $reports/${eco_to}_repaired.rpt "repaired, on the routed wires"
+report_hold_summary $reports/${eco_to}_repaired.rpt "repaired, on the routed wires"
 
-# Legalize the new cells and route the design again, globally and in detail, as the global-route
-# and route stages do. A detailed route of the repaired database alone, without guides for the
-# nets that the repair changed, stopped on nets whose pins it could not reach (checkConnectivity),
-# so every net is routed afresh, from its routes taken out.
-detailed_placement
-check_placement -verbose
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "ECO: routes of $unrouted nets taken out"
-set_global_routing_layer_adjustment $signal_layers_min-$top_layer 0.0
-pin_access
-global_route -congestion_iterations 15 -allow_congestion \
-  -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations \
-  -drc_report_iter_step 1 -verbose 1
+# Legalize the new cells, take out the routes of the nets that changed, and route those again,
+# globally from the stored routes and then in detail
+eco_legalize $block $snapshot
+set changed [eco_changed_nets $block $snapshot]
+set unrouted [eco_unroute_nets $block $changed]
+puts "ECO: [llength $changed] nets changed, routes of $unrouted taken out"
+global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+set unrouted [eco_detailed_route $block $unrouted $build_dir/logs/$eco_to.log 2.0 4 -output_drc $reports/${eco_to}_drc.rpt \
+  -droute_end_iter $eco_route_iterations -drc_report_iter_step 1 -verbose 1]
 set violations [detailed_route_num_drvs]
-set channel [open $reports/5_3_eco.rpt w]
-puts $channel "ECO: detailed route, $violations violations left after $eco_route_iterations rounds"
+
+# Route the nets at the markers that the router left once more, from their global routes, with their
+# neighbours' routes in place
+if {$violations > 0} {
+  set marked [eco_marked_nets $block $reports/${eco_to}_drc.rpt]
+  set again [eco_unroute_nets $block $marked]
+  puts "ECO: routes of $again nets at the markers taken out: $marked"
+  eco_detailed_route $block $again $build_dir/logs/$eco_to.log 2.0 4 -output_drc $reports/${eco_to}_drc.rpt \
+    -droute_end_iter $eco_route_iterations -drc_report_iter_step 1 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+set channel [open $reports/${eco_to}.rpt w]
+puts $channel "ECO: detailed route, $unrouted nets routed again, $violations violations left after $eco_route_iterations rounds"
 close $channel
 puts "ECO: $violations violations left"
 
@@ -87,4 +122,4 @@ foreach vt $vt_list {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$eco_to.odb

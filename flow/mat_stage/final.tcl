@@ -8,7 +8,7 @@ set reports $build_dir/reports
 
 # Read the routed and repaired design at SS and FF
 asap7_read_views {ss ff}
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 asap7_set_routing $top_layer
 
@@ -23,7 +23,11 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
 # from the mean clock arrival on the extracted clock wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+# Read for each corner: read once with two corners loaded, the parasitics left hold at FF some ps
+# better than the sign-off's (top-route-7 and top-route-8)
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 write_sdc -no_timestamp $build_dir/6_final.sdc

@@ -95,11 +95,14 @@ set_propagated_clock [all_clocks]
 report_timing_summary $reports/5_eco_before.rpt "routed, before the ECO"
 report_hold_summary $reports/5_eco_before.rpt "routed, before the ECO"
 
-
-# Route globally before the repair. On the routed database the resizer reports each changed net to
-# the global router, which crashed in setup repair (top-route-7) while it held no routes.
-set_global_routing_layer_adjustment $signal_layers_min-$top_layer $route_layer_adjustment
-global_route -congestion_report_file $reports/5_eco_congestion_before.rpt
+# Keep the stored global routes and the wires of every net that the repair leaves alone, and route
+# only the changed nets again (flow/scripts/eco.tcl). The resizer needs the global routes in any
+# case: on a routed database without them, it crashed in setup repair (top-route-7).
+if {![grt::have_routes]} {
+  error "5_route.odb holds no global routes"
+}
+global_route -start_incremental
+set snapshot [eco_snapshot $block]
 
 # Repair slew and capacitance first, with the scan enable free: under its case analysis the resizer
 # left the enable's nets alone, and the routed top's scan enable pins of u_byte_bank3's registers
@@ -108,13 +111,14 @@ global_route -congestion_report_file $reports/5_eco_congestion_before.rpt
 # Then repair setup, then hold at both corners with the scan enable free, so that the shift paths
 # are repaired as well, with the kit's delay cells allowed as in the clock stage, then setup again
 # where a hold cell took too much of a path. In top-route-7 the routed top missed setup by 20.3 ps
-# behind a hold cell that the clock stage had put on a net of fanout 12.
+# behind a hold cell that the clock stage had put on a net of fanout 12. Setup repair leaves buffers
+# in place: its buffer removal crashed the partition's ECO in stage-route-9 (rsz::Resizer::stitchTrees).
 unset_case_analysis [get_ports scan_en]
 set split [split_enable_nets $block scan_en $enable_net_loads $enable_split_cell]
 puts "ECO: $split buffers on scan enable nets of more than $enable_net_loads loads"
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*]
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_hold_buffer_percent -verbose} message]} {
@@ -122,32 +126,39 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
 }
 set_dont_use [get_lib_cells */HB*]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 
-# Legalize the new cells and route the top again, globally and in detail, as the route stage
-# does. A detailed route of the repaired database alone, without guides for the new nets, left
-# thousands of markers in its first round on top-route-6, and so did one after an incremental
-# global route, so every net is routed afresh, from its routes taken out, and the H-tree's nets
-# keep their laid routes.
-detailed_placement
-check_placement -verbose
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "ECO: routes of $unrouted nets taken out"
-set_global_routing_layer_adjustment $signal_layers_min-$top_layer $route_layer_adjustment
-global_route -congestion_report_file $reports/5_eco_congestion.rpt -verbose
+# Legalize the new cells, take out the routes of the nets that changed, and route those again,
+# globally from the stored routes and then in detail. The H-tree's nets keep their laid routes.
+eco_legalize $block $snapshot
+set changed [eco_changed_nets $block $snapshot]
+set unrouted [eco_unroute_nets $block $changed]
+puts "ECO: [llength $changed] nets changed, routes of $unrouted taken out"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 set tree_nets [htree_guides $block]
 puts "H-tree: guides of $tree_nets nets replaced"
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set unrouted [eco_detailed_route $block $unrouted $build_dir/logs/5_eco.log 2.0 4 -output_drc $reports/5_eco_drc.rpt \
+  -droute_end_iter $route_end_iteration -verbose 1]
 set channel [open $reports/5_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
-puts "ECO: detailed route, $violations violations left"
+puts "ECO: detailed route, $unrouted nets routed again, $violations violations left"
+
+# Route the nets at the markers that the router left once more, from their global routes, with their
+# neighbours' routes in place. The route stage and the ECO left one M6 short above u_packet_bank2's
+# register file in top-route-8 and top-route-11, which 40 rounds of the router's own repair did not
+# clear.
+if {$violations > 0} {
+  set marked [eco_marked_nets $block $reports/5_eco_drc.rpt]
+  set again [eco_unroute_nets $block $marked]
+  puts "ECO: routes of $again nets at the markers taken out: $marked"
+  set again [eco_detailed_route $block $again $build_dir/logs/5_eco.log 2.0 4 -output_drc $reports/5_eco_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1]
+  set channel [open $reports/5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "ECO: detailed route, $again nets at the markers routed again, $violations violations left"
+}
 
 # Count the hold cells that the ECO added
 set added 0

@@ -16,10 +16,11 @@ proc report_hold_summary {file stage} {
 # the port's net runs from the output buffer to the pin (stage-route-5: -7.1 ps at vec_out_data[367]
 # after the repair). This procedure gives each output that matches the pattern and misses the
 # margin at any corner read a chain of delay cells on the input of the cell that drives it, one cell
-# a round, until its hold slack reaches the margin or the chain has max_cells cells. It times on
-# whatever parasitics are loaded and estimates none, so that it serves a routed design. Returns
-# the number of cells inserted.
-proc delay_before_outputs {block port_pattern cell margin max_cells prefix} {
+# a round, until its hold slack reaches the margin or the chain has max_cells cells. A port whose
+# setup slack is below setup_reserve gets no cell, since the cell would turn its hold miss into a
+# setup miss. It times on whatever parasitics are loaded and estimates none, so that it serves a
+# routed design. Returns the number of cells inserted.
+proc delay_before_outputs {block port_pattern cell margin max_cells prefix {setup_reserve -1e9}} {
   set ports [get_ports -filter "direction == output" $port_pattern]
   if {[llength $ports] == 0} {
     error "no output ports match $port_pattern"
@@ -33,14 +34,22 @@ proc delay_before_outputs {block port_pattern cell margin max_cells prefix} {
     # A port has no slack property, so read it at the output of the cell that drives the port's
     # net, through which only the port's paths run
     set short {}
+    set held 0
     foreach port $ports {
       set driver [port_driver $block [get_full_name $port]]
-      set slack [get_property [get_pins [lindex $driver 0]/[lindex $driver 1]] slack_min]
+      set pin [get_pins [lindex $driver 0]/[lindex $driver 1]]
+      set slack [get_property $pin slack_min]
       if {$slack ne "" && $slack ne "INF" && $slack < $margin} {
-        lappend short $driver
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup >= $setup_reserve} {
+          lappend short $driver
+        } else {
+          incr held
+        }
       }
     }
-    puts [format "Hold before outputs: round %d, %d of %d ports below %.1f ps" $round [llength $short] [llength $ports] $margin]
+    puts [format "Hold before outputs: round %d, %d of %d ports below %.1f ps, and %d more with less than %.1f ps of setup slack left as they are" \
+      $round [llength $short] [llength $ports] $margin $held $setup_reserve]
     if {[llength $short] == 0} {
       break
     }
@@ -76,4 +85,215 @@ proc port_driver {block port_name} {
     }
   }
   error "output $port_name has no driving cell"
+}
+
+# Incremental rerouting after an ECO. Routing every net afresh after a repair moved the timing that
+# the repair had met: the partition's ECO met setup at +0.4 ps on the extracted wires and came out
+# at -42.0 ps once every net had been routed again (stage-route-8), and the top's register clock
+# tree, routed again, moved a strip register's clock by 23 ps and its hold from +10.2 ps to -15.4
+# ps (top-route-10). So the ECO keeps the stored global routes and the wires of every net that it
+# did not change, and routes only the changed nets again.
+
+# The connectivity of every signal net and the master, place and orientation of every cell, before
+# an ECO changes them
+proc eco_snapshot {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [eco_net_pins $net]
+  }
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [eco_inst_state $inst]
+  }
+  return [list $nets $insts]
+}
+
+proc eco_net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+proc eco_inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The signal nets that an ECO changed since the snapshot: new nets, nets whose pins changed, and the
+# nets of every cell that is new, resized, moved or turned
+proc eco_changed_nets {block snapshot} {
+  lassign $snapshot nets insts
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq [eco_inst_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Take out the detailed routes of the given nets, so that the detailed router routes them again
+# from their global routes. Returns the number of routes taken out.
+proc eco_unroute_nets {block names} {
+  set unrouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# Hold at the outputs by the threshold voltage of the cell that drives each port: a port whose hold
+# slack at any corner read is below the margin gets the next slower flavour of its driving buffer,
+# kept only while its setup slack stays at or above setup_floor. A BUFx2 delay cell on each short
+# output, as delay_before_outputs puts, costs about 34 ps at SS, and on stage-route-8 it turned a
+# hold miss of 4.7 ps at FF into setup misses of up to 21.3 ps at 427 outputs. flavours lists the
+# masters from fast to slow. Returns the number of cells swapped.
+proc slow_output_drivers {block port_pattern flavours margin setup_floor} {
+  set swapped 0
+  foreach port [get_ports -filter "direction == output" $port_pattern] {
+    set driver [port_driver $block [get_full_name $port]]
+    lassign $driver inst_name output_name
+    set pin [get_pins $inst_name/$output_name]
+    set inst [$block findInst $inst_name]
+    while {1} {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold eq "INF" || $hold >= $margin} {
+        break
+      }
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $flavours $master]
+      if {$index < 0 || $index == [llength $flavours] - 1} {
+        break
+      }
+      set slower [lindex $flavours [expr {$index + 1}]]
+      replace_cell $inst_name $slower
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup ne "INF" && $setup < $setup_floor} {
+        replace_cell $inst_name $master
+        break
+      }
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# Legalize the cells that an ECO added or resized, with every other cell held where it stands. Left
+# free, the legalizer moved cells all over the routed top to make room for its 1,189 new cells, and
+# 18,049 of its nets would have been routed again, the register clock tree's among them.
+proc eco_legalize {block snapshot} {
+  lassign $snapshot nets insts
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts $name] \
+          && [dict get $insts $name] eq [eco_inst_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "ECO: [llength $held] cells held in place while the new and resized cells are legalized"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route in detail the nets whose routes were taken out. The detailed router can stop on a pin that
+# has no access point left between the routes that it keeps (DRT-1231, at a scan enable pin of the
+# partition's u_match_delay in stage-route-9). The stage's log then names the pin: the routes of
+# every net with a pin on a cell within radius um of that pin's cell are taken out too, and the route
+# runs again, up to tries times. Where the log names no pin, the routes of every net are taken out
+# and every net is routed again from its global route, which the ECO kept. Returns the number of nets
+# routed again.
+proc eco_detailed_route {block unrouted log_file radius tries args} {
+  set seen 0
+  for {set try 1} {$try <= $tries} {incr try} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return $unrouted
+    }
+    set pins {}
+    if {[file exists $log_file]} {
+      set channel [open $log_file]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+    }
+    set pins [lmap {- pin} $pins {set pin}]
+    if {[llength $pins] <= $seen} {
+      break
+    }
+    set pin [lindex $pins end]
+    set seen [llength $pins]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      break
+    }
+    set box [$inst getBBox]
+    set reach [to_dbu $radius]
+    set names {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    set more [eco_unroute_nets $block [lsort -unique $names]]
+    incr unrouted $more
+    puts "ECO: the detailed route stopped at $pin ($message); routes of $more nets within $radius um taken out, try [expr {$try + 1}]"
+  }
+  puts "ECO: the detailed route of the changed nets stopped ($message); every net is routed again from its global route"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  detailed_route {*}$args
+  return $unrouted
+}
+
+# The signal nets that a detailed router's marker report names, as in "srcs: net:A net:B"
+proc eco_marked_nets {block report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
 }
