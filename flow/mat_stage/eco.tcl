@@ -15,10 +15,16 @@ set eco_route_iterations 10
 # +4.1 ps to -23.2 ps in stage-route-9's first ECO, where every net was routed again.
 set eco_setup_margin 10
 
-# Output buffers from fast to slow, and the setup slack that an output needs before it takes a delay
-# cell, which costs about 34 ps at SS
-set output_buffer_flavours {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Output buffers from fast to slow, the kit's smallest hold buffer last (the slowest BUFx2 left 9
+# outputs 0.9 ps short of hold at FF in stage-route-9's sign-off), and the setup slack that an output
+# needs before it takes a delay cell, which costs about 34 ps at SS
+set output_buffer_flavours {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set output_delay_reserve 40
+
+# The specification's slew limit in ps, and the buffer that serves loads that miss it on the routed
+# wires
+set slew_limit 320
+set slew_buffer_cell BUFx4_ASAP7_75t_R
 
 # The stage runs in rounds, each a stage of its own that reads the last one's database and the
 # parasitics extracted from it: the repair times the nets that it creates on a wire-load model, and
@@ -69,6 +75,8 @@ set snapshot [eco_snapshot $block]
 # buffers allowed, and setup again where a hold buffer took too much of a path
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
+set slew_buffers [buffer_slow_loads $block $slew_limit $slew_buffer_cell 8 slew_fix]
+puts "ECO: $slew_buffers buffers before loads whose slew on the routed wires missed $slew_limit ps"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

@@ -111,6 +111,10 @@ set max_hold_buffer_percent 20
 # sign-off (top-route-8); with 5 ps they were 9.80% (top-route-7).
 set eco_hold_margin 5
 
+# The specification's slew limit in ps, and the buffer that the ECO puts before loads that miss it
+set slew_limit 320
+set slew_buffer_cell BUFx4_ASAP7_75t_R
+
 # Scan enable nets of the ECO: most loads a net, and the buffer of each group of loads
 set enable_net_loads 32
 set enable_split_cell BUFx4_ASAP7_75t_L

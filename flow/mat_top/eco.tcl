@@ -108,6 +108,8 @@ set snapshot [eco_snapshot $block]
 # left the enable's nets alone, and the routed top's scan enable pins of u_byte_bank3's registers
 # saw 374 ps of slew at SS against 320 ps (top-route-7). The resizer estimates these nets with its
 # wire-load model here (EST-0027), since the session holds extracted parasitics.
+# Loads that still miss the slew limit on the routed wires get a buffer of their own (flow/scripts/eco.tcl):
+# in top-route-11 six INVx1 at the ingress registers drove u_stage0's vector inputs at 330 ps.
 # Then repair setup, then hold at both corners with the scan enable free, so that the shift paths
 # are repaired as well, with the kit's delay cells allowed as in the clock stage, then setup again
 # where a hold cell took too much of a path. In top-route-7 the routed top missed setup by 20.3 ps
@@ -117,6 +119,8 @@ unset_case_analysis [get_ports scan_en]
 set split [split_enable_nets $block scan_en $enable_net_loads $enable_split_cell]
 puts "ECO: $split buffers on scan enable nets of more than $enable_net_loads loads"
 repair_design -verbose
+set slew_buffers [buffer_slow_loads $block $slew_limit $slew_buffer_cell 8 slew_fix]
+puts "ECO: $slew_buffers buffers before loads whose slew on the routed wires missed $slew_limit ps"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]

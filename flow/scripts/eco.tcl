@@ -297,3 +297,63 @@ proc eco_marked_nets {block report} {
   }
   return [lsort -unique $names]
 }
+
+# Buffer the loads whose input slew misses the limit, on the routed wires that the session has read.
+# repair_design judges its buffers on estimated wires, and on the routed partition it left the scan
+# enable of lookup[9]'s bitmap registers at 411.6 ps against 320 ps (stage-route-9): 28 loads in one
+# column, 40 um from their BUFx16f. Per net, the slow loads go to one new buffer: at their centre
+# where the net has min_loads loads or more, else beside the driver, which then drives only the
+# buffer. Nets of clock pins are left to the tree. Returns the number of buffers inserted.
+proc buffer_slow_loads {block limit cell min_loads prefix} {
+  set inserted 0
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set slow {}
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+        set slow {}
+        break
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend slow $iterm
+      }
+    }
+    if {[llength $slow] > 0} {
+      lappend candidates [list $driver $loads $slow]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate driver loads slow
+    if {[llength $loads] >= $min_loads} {
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $slow {[$iterm getBBox] xCenter}]] / [llength $slow]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $slow {[$iterm getBBox] yCenter}]] / [llength $slow]}]
+      set pins [lmap iterm $slow {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    } else {
+      set box [[$driver getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    }
+    set name ${prefix}_[incr inserted]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [to_um $x] [to_um $y]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  return $inserted
+}
