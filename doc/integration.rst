@@ -12,8 +12,9 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout (``make mat_stage-final mat_top-final``, then
 ``make flat-timing``). The views come from the runs listed in runs/. No run has signed off yet, and
-the partition's detailed route stops after a fixed number of rounds with router markers left behind
-its vector pins (runs/, stage-route-5), so today's views are for floorplanning and budgeting only.
+the latest partition (runs/, stage-route-10) is open on one router marker beside an SRAM pin and the
+slew at two pins, and the latest top (runs/, top-route-12) on hold at one register file input, its
+static drop and DRC at its supply stacks, so today's views are for floorplanning and budgeting only.
 
 .. list-table::
    :header-rows: 1

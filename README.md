@@ -16,63 +16,68 @@ notes in `doc/integration.rst`. Runs are recorded in `runs/runs.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS: the partition through a
-detailed route stopped after 10 rounds with 1,337 router markers behind its vector pins (stage-route-5),
-and the top on that partition's final views, with a timing ECO on its routed database and a new
-route (top-route-8, the latest top signed off by check; top-route-10, of the current flow, has flow
-and flat figures only). The partition's whole
-`signoff` run ended SIGNOFF OPEN, every miss on the pending list. A whole run of the top cannot
-finish on this machine: its lvs check alone grows past the machine's 48 GB and is ended by the
-out-of-memory killer, so lvs and the run's record stand as `tool:` rows in `signoff/pending`, and
-every other check of the top was run with `--only` on top-route-8 (function checks aside, which CI
-runs). Flat timing and the own checks ran on the final views of both levels. Every known miss stands
-in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS with the flow's timing ECO, which
+now keeps the stored global routes, the wires of every unchanged net and the place of every unchanged
+cell, and routes only the nets that it changed.
 
-The partition's flow now leaves cells of four and more inputs out and buffers every input, and its
-detailed route converges: 2 router markers after round 10, where stage-route-5 left 1,337
-(stage-route-8). That run has no final views or sign-off yet, and the partition figures below are
-still stage-route-5's, so a `make` from a clean checkout builds a partition that differs from the
-one the figures describe.
+The partition: stage-route-9 and stage-route-10 are ECO runs on stage-route-8's routed database (the
+route that converged once cells of four and more inputs were left out). In stage-route-10's whole
+`signoff` run (`--record`), routing, drc, lvs, setup and hold pass; it ends SIGNOFF OPEN with two
+items on the pending list: one metal spacing marker beside an SRAM pin, and the slew at two pins,
+323.4 ps and 320.7 ps against 320 ps. stage-route-9, on whose views the top below was built, left
+59 scan enable pins at up to 411.6 ps and 9 outputs 0.86 ps short of hold at FF in its own sign-off
+run; stage-route-10's second ECO round cleared both. The stages before the ECO come from a working copy of commit
+`c376ded`'s flow whose placement script is not the committed one (its content stamp differs), so a
+`make` from a clean checkout builds a partition that no run here has built whole.
+
+The top: top-route-12 is built on stage-route-9's views with the flow of commit `531ece5`, and its
+sign-off was run check by check (`--only`), since a whole run of the top cannot finish on this
+machine: its lvs check alone grows past the machine's 48 GB and is ended by the out-of-memory killer,
+so lvs and the run's record stand as `tool:` rows in `signoff/pending`. Routing, slew, clocks, power
+and the grid pass; hold misses by 0.54 ps at FF at one register file input, the static drop is 1.03%
+(VDD) and 1.33% (VSS) against 1.0%, and DRC is open at the supply stacks' V7 end cuts. Flat timing
+across both levels misses setup by 20.1 ps and hold by 12.1 ps, and the clock skew and the insertion
+delay at SS miss (own checks). A top on stage-route-10's views (top-route-13) was still running when
+these figures were written. Every known miss stands in `signoff/pending`.
+
+<img src="runs/pictures/mat_top_route_12.png" alt="mat_top routed, top-route-12" width="480">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.124 G headers/s | 1.125 G headers/s (4,000 headers in 4,000 cycles) | bench `+test=workload` |
 | Latency, port to port | at most 27 cycles, identical | 26 cycles for every header | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/mat_top.toml --only mutants` |
-| Partition routing | no router marker | 1,337 markers after round 10, 1,242 of them behind the vector pins (sign-off routing, drc and lvs open) | stage-route-5 |
-| Partition setup (SS, 5% OCV) | no negative slack | -54.2 ps, 29 endpoints, vector input to key register (sign-off, slack); -68.7 ps after the ECO stage (flow) | stage-route-5, stage-route-6 |
-| Partition hold | no negative slack | -4.3 ps at SS, -10.7 ps at FF on 8 shift paths; output hold -6.9 ps at FF at 432 of 587 outputs (sign-off, slack); -0.9 ps after the ECO stage (flow) | stage-route-5, stage-route-6 |
-| Partition slew | 320 ps | 447 ps at the scan enable of lookup 9's bitmap registers, 151 pins at SS; 200 vector inputs without a buffer (sign-off, electrical) | stage-route-5 |
-| Partition clocks, power, IR | sign-off's clocks; 2.0% static drop | clocks PASS; power 66.6 mW with the ring at 10 ns; ir PASS (sign-off) | stage-route-5 |
-| Top setup (SS, extracted) | no negative slack | met in both modes at SS, TT and FF (sign-off, slack) | top-route-8 |
-| Top hold | no negative slack | -4.7 ps at FF on 8 paths into u_counter_access, met at SS and TT (sign-off, slack) | top-route-8 |
-| Top slew | 320 ps | 374 ps at the scan enable of u_byte_bank3's word_valid registers, 57 pins at SS (sign-off, electrical) | top-route-8 |
-| Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS (sign-off, clocks) | top-route-8 |
-| Top routing | no router marker | 1 marker, an M6 short between two signal nets above u_packet_bank2's register file (sign-off, routing) | top-route-8 |
-| Top DRC and LVS | no violation | 95,050 M6 spacing violations between the supply stacks' single-via pads and 459 V7 enclosures at the stacks' end cuts, 77 inside two partitions behind their vector pins, in sampled windows (sign-off, drc); the M6 width violations of top-route-7 are gone; lvs not judged (`tool:` row, out of memory) | top-route-8 |
-| Flat timing (both levels, 5% OCV) | no negative slack | setup -41.7 ps at SS inside the partitions; hold met at SS, -10.9 ps at FF inside the partitions (`make flat-timing`) | top-route-8 |
-| Tap spread at SS and FF | 15 ps | 10.9 ps at SS, 9.2 ps at FF (flat timing, `check_tap_spread`) | top-route-8 |
-| Clock skew | 100 ps | 159.2 ps at SS, 116.3 ps at FF (flat timing, `check_clock_skew`) | top-route-8 |
-| Insertion delay | 600 ps | 653.3 ps at SS at a strip register, 453.8 ps at FF (flat timing, `check_insertion_delay`) | top-route-8 |
-| Hold buffers | under 10% of cell area | partition 5.82%; top 12.89% after the ECO's 12 ps hold margin, a miss (9.80% with 5 ps in top-route-7) (`check_hold_buffers`) | stage-route-5, top-route-8 |
-| SLVT share | at most 35% of cells | partition 19.10%, top 7.63% (`check_slvt`) | stage-route-5, top-route-8 |
-| Partition utilization | 54% | 54.2% at floorplan, 58.26% routed (`check_partition_outline`: 53% to 60%) | stage-route-5 |
-| Static IR drop | 2.0% partition, 1.0% top | partition PASS (sign-off ir); top VDD 0.99% PASS, VSS 1.29% at u_stage0 (sign-off ir, 339 mW) | stage-route-5, top-route-8 |
-| Cells | about 24,000 a partition, 13,000 top, 110,000 in all | 26,086 a partition after global route and 26,686 top as placed at the end (taps and macros aside) | stage-route-5, top-route-8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 (commit `301427a`); partition 30 of 30, 19 of 20 | `signoff run`, mutants; stage-route-10 |
+| Partition routing | no router marker | 1 metal spacing marker (M2, cmd_data[32] beside lookup[3]'s SRAM pin); drc and lvs pass (sign-off) | stage-route-10 |
+| Partition setup and hold (SS, FF, 5% OCV) | no negative slack | setup +0.56 ps, hold +0.32 ps, both modes at SS, TT and FF (sign-off, slack); the flow read setup -1.4 ps at one endpoint | stage-route-10 |
+| Partition slew | 320 ps | 323.4 ps and 320.7 ps at two pins at SS (sign-off, electrical) | stage-route-10 |
+| Partition clocks, power, IR | sign-off's clocks; 2.0% static drop | PASS (sign-off) | stage-route-10 |
+| Top setup (SS, extracted) | no negative slack | met in both modes at SS, TT and FF (sign-off, slack) | top-route-12 |
+| Top hold | no negative slack | -0.54 ps at FF, 1 endpoint (u_packet_bank0's register file input wdata_in[8]) (sign-off, slack) | top-route-12 |
+| Top slew | 320 ps | PASS (sign-off, electrical) | top-route-12 |
+| Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS (sign-off, clocks) | top-route-12 |
+| Top routing | no router marker | PASS (sign-off, routing) | top-route-12 |
+| Top DRC and LVS | no violation | 458 V7 enclosures at the supply stacks' V7 end cuts, in sampled windows, and nothing else (sign-off, drc); lvs not judged (`tool:` row, out of memory) | top-route-12 |
+| Flat timing (both levels, 5% OCV) | no negative slack | setup -20.1 ps at SS (u_stage2's match_hit register to u_packet_bank2); hold -12.1 ps at FF (ingress registers to u_stage0's vector register) (`make flat-timing`) | top-route-12 |
+| Tap spread at SS and FF | 15 ps | 6.7 ps at SS, 5.7 ps at FF (`check_tap_spread`) | top-route-12 |
+| Clock skew | 100 ps | 137.8 ps at SS, 132.4 ps at FF (`check_clock_skew`) | top-route-12 |
+| Insertion delay | 600 ps | 612.0 ps at SS at a strip register, 444.4 ps at FF (`check_insertion_delay`) | top-route-12 |
+| Hold buffers | under 10% of cell area | partition 6.17%, top 6.90% (`check_hold_buffers`) | top-route-12 |
+| SLVT share | at most 35% of cells | partition 18.97%, top 8.39% (`check_slvt`) | top-route-12 |
+| Partition utilization | 54% | 54.2% at floorplan, 58.29% routed (`check_partition_outline`: 53% to 60%) | top-route-12 |
+| Static IR drop | 2.0% partition, 1.0% top | partition PASS (sign-off ir); top VDD 1.03% at u_byte_bank0's register file, VSS 1.33% at u_stage0 (sign-off ir) | stage-route-10, top-route-12 |
+| Cells | about 24,000 a partition, 13,000 top, 110,000 in all | 25,923 a partition and 24,300 top at the end (fillers and taps aside) | top-route-12 |
 | SRAMs | 44 at the planned eight lookups | 52 at `LOOKUPS` = 10 | first-synthesis |
 
-Figures come from the runs named in `runs/runs.rst`: the partition from the flow of commit `cfbd13d`
-and the whole sign-off run `signoff run signoff/mat_stage.toml --record` on commit `dfd5ac8`, with
-stage-route-6 from the flow of commit `cbc5864` and stage-route-8's route from the flow of commit
-`c376ded`; the top, its sign-off checks (`signoff run signoff/mat_top.toml --only ...`, every check
-but lvs and the function checks), flat timing (`make flat-timing`) and the own checks (`make
-signoff-checks`) from the flow of commit `fd2a862` on stage-route-5's views; top-route-10 (flow, flat timing and own
-checks only) from the flow of commit `eec222d`. Flow reports are the
-flow's own, at SS with 5% OCV and the specification's uncertainty; `signoff` is version 1.6d. The
-bench, coverage and mutant figures are from `signoff` on the RTL of commit `301427a`, which is
-unchanged since. CI passed on commit `4234066` on a clean clone; later commits change the top's flow
-and the documents, which CI does not build.
+Figures come from the runs named in `runs/runs.rst`: the partition's from stage-route-10, whose first
+ECO round is stage-route-9's (commit `531ece5`) and whose second ECO round and final stage are commit
+`e719b25`'s, on stage-route-8's routed database, and its whole sign-off run `signoff run
+signoff/mat_stage.toml --record`; the top's from the flow of commit `531ece5` on stage-route-9's
+views, its sign-off checks (`signoff run signoff/mat_top.toml --only
+slack,electrical,clocks,routing,power,ir,drc,grid`), flat timing (`make flat-timing`) and the own
+checks (`make signoff-checks`) on those views. Flow reports are the flow's own, at SS with 5% OCV and
+the specification's uncertainty; `signoff` is version 1.6d. The bench, coverage and top mutant
+figures are from `signoff` on the RTL of commit `301427a`, which is unchanged since.
 
 RTL freeze: the RTL of commit `95f1cab` was frozen. Commit `301427a` changed it for two reasons from
 the report of top-route-3: the counter results are now collected per stage, and each partition has
@@ -84,28 +89,34 @@ testbench; the model checking of the ring handshake and the counter pipeline (`m
 of both levels at full size; constraints by mode; the flow from synthesis to GDS at both levels, with
 scan flops swapped in and chains stitched by location, the H-tree laid by `flow/mat_top/htree.tcl` on
 every build, the partition's tree balanced branch by branch, and port budgets derived from the tree
-(`scripts/port_budgets.tcl`); a timing ECO stage on the routed database of each level, on parasitics
-extracted in a session of their own; the partition's GDS, abstract and timing views (one session a
-corner); the partition's sign-off of clocks, power and IR drop; the top's setup, clocks (port skew
-and clock slew), power and VDD drop at sign-off; the top grid's M6 pad width (M6.W.2, top-route-8); the tap spread,
-the partition's hold-buffer share, the SLVT share, partition outline and channel widths (own checks); the equivalence of the top's netlist with its
-RTL; crossings and coverage configured; the scan shift simulation of every chain of both levels on
-their final netlists (stage-route-5, top-route-6) and the four-state simulation (`make scan-sim
+(`scripts/port_budgets.tcl`); the timing ECO of each level on the routed database, on parasitics
+extracted in a session of their own, keeping every unchanged route; the partition's GDS, abstract and
+timing views (one session a corner); the partition's sign-off of routing, drc, lvs, timing, clocks,
+power and IR drop (stage-route-10); the top's setup, slew, routing, clocks (port skew and clock slew),
+power and grid at sign-off (top-route-12); the tap spread, hold-buffer share at both levels, SLVT
+share, partition outline and channel widths (own checks); the equivalence of the top's netlist with
+its RTL; crossings and coverage configured; the scan shift simulation of every chain of both levels
+on their final netlists (stage-route-5, top-route-6) and the four-state simulation (`make scan-sim
 four-state`); the own checks and flat timing script exist and each fails on a bad input (`make
 test-check-cases`).
 
-Open: the partition's final views, timing and sign-off on the converged route (stage-route-8), and a
-top built on them; until then the partition's routing, drc and lvs misses (stage-route-5), its setup
-at the vector's byte selection and hold on shift paths and outputs, and its scan-enable slew; the
-top's hold at FF on 8 paths, its scan-enable slew at u_byte_bank3, one router short, its VSS drop of
-1.29%, its hold cells at 12.89% of cell area, the M6 spacing between the single-via pads of its supply
-stacks and the V7 enclosure at their end cuts (top-route-8), and the other items in `signoff/pending`;
-the top's lvs and the record of a whole top run, which the sign-off command cannot finish on this
-machine (`tool:` rows; the routing check's trace of wires, vias and pins stands in for opens and
-shorts); flat timing's setup and hold inside the partitions, the clock skew and the insertion delay
-at SS (own checks). One mutant survives (opcode bit 0 stuck at 0 in the top node's core-side copy),
-which the sign-off command's proof did not decide within its time limit. The plan's review has not
-been repeated for the change to ten lookups.
+Open: the partition's one spacing marker beside an SRAM pin and its slew at two pins (stage-route-10);
+the top's hold at one register file input, its static drop at both supplies, and the V7 enclosure at
+the supply stacks' end cuts, where the cuts stand 90 nm apart so that the M6 pads keep their
+spacing (top-route-12); a top on stage-route-10's views (top-route-13, running); flat timing's setup
+between a partition's match output and the top's counters and hold from the ingress registers into
+u_stage0, the clock skew and the insertion delay at SS (own checks); the top's lvs and the record of
+a whole top run, which the sign-off command cannot finish on this machine (`tool:` rows; the routing
+check's trace of wires, vias and pins stands in for opens and shorts); a full build of the partition
+from a clean checkout with the current flow. One mutant survives at the top (opcode bit 0 stuck at 0
+in the top node's core-side copy), which the sign-off command's proof did not decide within its time
+limit, and one in the partition's run (`take_command` inverted as the load condition of
+`core_index`, so that the copy follows the command register in every cycle but the one that takes the
+command). By reasoning, not by a proof, the second cannot be seen at the ports: the ring side holds
+the command registers from before it raises the request, which reaches the core side through a
+two-flop synchronizer, until the handshake ends, and the core side uses `core_index` only while
+`cmd_valid` is high, inside that window. Neither has a test that kills it. The plan's review has not been repeated for the
+change to ten lookups.
 
 ## Tools
 
