@@ -30,15 +30,18 @@ run; stage-route-10's second ECO round cleared both. The stages before the ECO c
 `c376ded`'s flow whose placement script is not the committed one (its content stamp differs), so a
 `make` from a clean checkout builds a partition that no run here has built whole.
 
-The top: top-route-12 is built on stage-route-9's views with the flow of commit `531ece5`, and its
-sign-off was run check by check (`--only`), since a whole run of the top cannot finish on this
-machine: its lvs check alone grows past the machine's 48 GB and is ended by the out-of-memory killer,
-so lvs and the run's record stand as `tool:` rows in `signoff/pending`. Routing, slew, clocks, power
-and the grid pass; hold misses by 0.54 ps at FF at one register file input, the static drop is 1.03%
-(VDD) and 1.33% (VSS) against 1.0%, and DRC is open at the supply stacks' V7 end cuts. Flat timing
-across both levels misses setup by 20.1 ps and hold by 12.1 ps, and the clock skew and the insertion
-delay at SS miss (own checks). A top on stage-route-10's views (top-route-13) was still running when
-these figures were written. Every known miss stands in `signoff/pending`.
+The top: top-route-12 is built on stage-route-9's views with the flow of commit `531ece5`. Its sign-off
+was first run check by check (`--only`). The lvs check, whose process had grown past this machine's
+48 GB on top-route-6 and top-route-7, passed in 370 s when run again on top-route-12, tracing the
+partitions to their pins (their insides are the partition's own run's), so the `tool:` rows for lvs
+and the run's record are gone. The whole run of the top (`--record`) ends SIGNOFF OPEN: 25 checks pass,
+and ir, drc, slack and levels are open on the pending list. Routing, lvs, slew, clocks, power and
+the grid pass; hold misses by 0.54 ps at FF at one register file input, the static drop is 1.03% (VDD) and 1.33% (VSS) against 1.0%, and DRC is open at
+the supply stacks' V7 end cuts. Flat timing across both levels misses setup by 20.1 ps and hold by
+12.1 ps, and the clock skew and the insertion delay at SS miss (own checks). A top on
+stage-route-10's views (top-route-13) was stopped in its ECO: after a pin without access point the
+detailed router, run again in the same session, stalled at 382 markers. Every known miss stands in
+`signoff/pending`.
 
 <img src="runs/pictures/mat_top_route_12.png" alt="mat_top routed, top-route-12" width="480">
 
@@ -57,7 +60,7 @@ these figures were written. Every known miss stands in `signoff/pending`.
 | Top slew | 320 ps | PASS (sign-off, electrical) | top-route-12 |
 | Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS (sign-off, clocks) | top-route-12 |
 | Top routing | no router marker | PASS (sign-off, routing) | top-route-12 |
-| Top DRC and LVS | no violation | 458 V7 enclosures at the supply stacks' V7 end cuts, in sampled windows, and nothing else (sign-off, drc); lvs not judged (`tool:` row, out of memory) | top-route-12 |
+| Top DRC and LVS | no violation | 458 V7 enclosures at the supply stacks' V7 end cuts, in sampled windows, and nothing else (sign-off, drc); lvs PASS (`--only lvs`, 370 s) | top-route-12 |
 | Flat timing (both levels, 5% OCV) | no negative slack | setup -20.1 ps at SS (u_stage2's match_hit register to u_packet_bank2); hold -12.1 ps at FF (ingress registers to u_stage0's vector register) (`make flat-timing`) | top-route-12 |
 | Tap spread at SS and FF | 15 ps | 6.7 ps at SS, 5.7 ps at FF (`check_tap_spread`) | top-route-12 |
 | Clock skew | 100 ps | 137.8 ps at SS, 132.4 ps at FF (`check_clock_skew`) | top-route-12 |
@@ -74,7 +77,8 @@ ECO round is stage-route-9's (commit `531ece5`) and whose second ECO round and f
 `e719b25`'s, on stage-route-8's routed database, and its whole sign-off run `signoff run
 signoff/mat_stage.toml --record`; the top's from the flow of commit `531ece5` on stage-route-9's
 views, its sign-off checks (`signoff run signoff/mat_top.toml --only
-slack,electrical,clocks,routing,power,ir,drc,grid`), flat timing (`make flat-timing`) and the own
+slack,electrical,clocks,routing,power,ir,drc,grid`, then `--only lvs`) and its whole run
+(`signoff run signoff/mat_top.toml --record`), flat timing (`make flat-timing`) and the own
 checks (`make signoff-checks`) on those views. Flow reports are the flow's own, at SS with 5% OCV and
 the specification's uncertainty; `signoff` is version 1.6d. The bench, coverage and top mutant
 figures are from `signoff` on the RTL of commit `301427a`, which is unchanged since.
@@ -93,7 +97,7 @@ every build, the partition's tree balanced branch by branch, and port budgets de
 extracted in a session of their own, keeping every unchanged route; the partition's GDS, abstract and
 timing views (one session a corner); the partition's sign-off of routing, drc, lvs, timing, clocks,
 power and IR drop (stage-route-10); the top's setup, slew, routing, clocks (port skew and clock slew),
-power and grid at sign-off (top-route-12); the tap spread, hold-buffer share at both levels, SLVT
+power, grid and lvs at sign-off (top-route-12, whole run); the tap spread, hold-buffer share at both levels, SLVT
 share, partition outline and channel widths (own checks); the equivalence of the top's netlist with
 its RTL; crossings and coverage configured; the scan shift simulation of every chain of both levels
 on their final netlists (stage-route-5, top-route-6) and the four-state simulation (`make scan-sim
@@ -105,9 +109,9 @@ the top's hold at one register file input, its static drop at both supplies, and
 the supply stacks' end cuts, where the cuts stand 90 nm apart so that the M6 pads keep their
 spacing (top-route-12); a top on stage-route-10's views (top-route-13, running); flat timing's setup
 between a partition's match output and the top's counters and hold from the ingress registers into
-u_stage0, the clock skew and the insertion delay at SS (own checks); the top's lvs and the record of
-a whole top run, which the sign-off command cannot finish on this machine (`tool:` rows; the routing
-check's trace of wires, vias and pins stands in for opens and shorts); a full build of the partition
+u_stage0, the clock skew and the insertion delay at SS (own checks); the top on stage-route-10's
+views, whose ECO needs the detailed route run again in a session of its own after a pin without
+access point; a full build of the partition
 from a clean checkout with the current flow. One mutant survives at the top (opcode bit 0 stuck at 0
 in the top node's core-side copy), which the sign-off command's proof did not decide within its time
 limit, and one in the partition's run (`take_command` inverted as the load condition of
@@ -121,7 +125,7 @@ change to ten lookups.
 ## Tools
 
 The project needs, on the path: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
-off; on this 48 GB machine its lvs check of the top runs out of memory, see `signoff/pending`), Yosys with its built-in `read_slang`, OpenROAD, Verilator 5, Icarus Verilog (for `make scan-sim four-state`), KLayout with its Python module, GNU make, gzip, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`),
+off), Yosys with its built-in `read_slang`, OpenROAD, Verilator 5, Icarus Verilog (for `make scan-sim four-state`), KLayout with its Python module, GNU make, gzip, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`),
 which is used in place and never copied. `make model` also needs `rumur` (Debian package) and a C
 compiler.
 
