@@ -111,8 +111,28 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_2_route.stamp
 	$(call openroad_stage,5_2_route,flow/mat_stage/route.tcl)
 
 # Timing ECO on the routed design, on its extracted parasitics, in two rounds: the second sees the
-# extracted wires of the nets that the first created
-ECO_FILES := flow/mat_stage/eco.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl $(MAT_STAGE_SDC) $(STAGE_FILES)
+# extracted wires of the nets that the first created. Each round repairs and routes globally in one
+# stage (flow/mat_stage/eco.tcl) and routes in detail in another (flow/mat_stage/eco_route.tcl),
+# which ends with code 3 after a stop at a pin without access point and then runs again in a new
+# process (flow/scripts/eco.tcl).
+ECO_FILES := flow/mat_stage/eco.tcl flow/mat_stage/eco_route.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl \
+  $(MAT_STAGE_SDC) $(STAGE_FILES)
+ECO_ROUTE_RUNS := 6
+
+# Run the detailed route of ECO round $(1) until it ends without a stop at a pin without access point
+define eco_route
+@rm -f $(STAGE_DIR)/$(1)_access_pins.txt
+@for run in $$(seq $(ECO_ROUTE_RUNS)); do \
+  echo "mat_stage: $(1)_route, run $$run"; \
+  log=$(STAGE_LOGS)/$(1)_route_$$run.log; \
+  BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(MAT_STAGE_FUNC_SDC) ECO_TO=$(1) ECO_LOG=$$log QT_QPA_PLATFORM=offscreen \
+    $(OPENROAD) -threads $(THREADS) -no_init -exit flow/mat_stage/eco_route.tcl > $$log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ]; then exit 0; fi; \
+  if [ $$status -ne 3 ]; then tail -n 30 $$log; echo "mat_stage: $(1)_route failed, see $$log"; exit 1; fi; \
+done; \
+echo "mat_stage: $(1)_route still stopped at a pin without access point after $(ECO_ROUTE_RUNS) runs"; exit 1
+endef
 
 define eco_round
 @echo "mat_stage: $(1)_extract"
@@ -120,7 +140,8 @@ define eco_round
   $(OPENROAD) -threads $(THREADS) -no_init -exit flow/scripts/extract.tcl > $(STAGE_LOGS)/$(1)_extract.log 2>&1 \
   || { tail -n 30 $(STAGE_LOGS)/$(1)_extract.log; echo "mat_stage: $(1)_extract failed"; exit 1; }
 $(call openroad_stage,$(2),flow/mat_stage/eco.tcl,ECO_FROM=$(1) ECO_TO=$(2))
-@cat $(STAGE_DIR)/reports/$(2)_before.rpt $(STAGE_DIR)/reports/$(2).rpt
+$(call eco_route,$(2))
+@cat $(STAGE_DIR)/reports/$(2)_before.rpt $(STAGE_DIR)/reports/$(2)_repaired.rpt $(STAGE_DIR)/reports/$(2).rpt
 endef
 
 $(STAGE_DIR)/5_3_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE

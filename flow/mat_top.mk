@@ -125,13 +125,29 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 	$(call top_openroad,5_route,flow/mat_top/route.tcl)
 	@cat $(TOP_DIR)/reports/5_1_global_route.rpt $(TOP_DIR)/reports/5_route.rpt
 
-# Timing ECO on the routed top: hold repaired on the extracted parasitics, and the changed nets
-# routed again
+# Timing ECO on the routed top: hold repaired on the extracted parasitics and the changed nets routed
+# again globally (flow/mat_top/eco.tcl), then in detail in a stage of its own
+# (flow/mat_top/eco_route.tcl), which ends with code 3 after a stop at a pin without access point
+# and then runs again in a new process (flow/scripts/eco.tcl)
+TOP_ECO_ROUTE_RUNS := 6
+
 $(TOP_DIR)/5_eco.stamp: $(TOP_DIR)/5_route.odb FORCE
-	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/mat_top/eco_route.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp
 	$(call top_openroad,5_eco,flow/mat_top/eco.tcl)
+	@rm -f $(TOP_DIR)/5_eco_access_pins.txt
+	@for run in $$(seq $(TOP_ECO_ROUTE_RUNS)); do \
+	  echo "mat_top: 5_eco_route, run $$run"; \
+	  log=$(TOP_LOGS)/5_eco_route_$$run.log; \
+	  TOP_BUILD_DIR=$(TOP_DIR) THREADS=$(TOP_THREADS) SDC_FILE=$(TOP_FUNC_SDC) STAGE_SDC=$(TOP_STAGE_SDC) ECO_LOG=$$log \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit flow/mat_top/eco_route.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$run -eq $(TOP_ECO_ROUTE_RUNS) ]; then \
+	    tail -n 30 $$log; echo "mat_top: 5_eco_route failed, see $$log"; exit 1; \
+	  fi; \
+	done
 	@cat $(TOP_DIR)/reports/5_eco_before.rpt $(TOP_DIR)/reports/5_eco.rpt
 
 # Fill, hand-off views and drop analysis

@@ -7,9 +7,8 @@ source flow/scripts/eco.tcl
 set_thread_count $::env(THREADS)
 set reports $build_dir/reports
 
-# Hold margin in ps, and the rounds of the detailed router, as many as the route stage's
+# Hold margin in ps
 set eco_hold_margin 3
-set eco_route_iterations 10
 
 # Setup margin in ps for the ECO's repairs. The changed nets' new routes took the repaired setup from
 # +4.1 ps to -23.2 ps in stage-route-9's first ECO, where every net was routed again.
@@ -94,40 +93,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 report_timing_summary $reports/${eco_to}_repaired.rpt "repaired, on the routed wires"
 report_hold_summary $reports/${eco_to}_repaired.rpt "repaired, on the routed wires"
 
-# Legalize the new cells, take out the routes of the nets that changed, and route those again,
-# globally from the stored routes and then in detail
+# Legalize the new cells, take out the routes of the nets that changed, and route those again
+# globally from the stored routes. The detailed route is a stage of its own
+# (flow/mat_stage/eco_route.tcl), which reads the database written here.
 eco_legalize $block $snapshot
 set changed [eco_changed_nets $block $snapshot]
 set unrouted [eco_unroute_nets $block $changed]
 puts "ECO: [llength $changed] nets changed, routes of $unrouted taken out"
 global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
-set unrouted [eco_detailed_route $block $unrouted $build_dir/logs/$eco_to.log 2.0 4 -output_drc $reports/${eco_to}_drc.rpt \
-  -droute_end_iter $eco_route_iterations -drc_report_iter_step 1 -verbose 1]
-set violations [detailed_route_num_drvs]
-
-# Route the nets at the markers that the router left once more, from their global routes, with their
-# neighbours' routes in place
-if {$violations > 0} {
-  set marked [eco_marked_nets $block $reports/${eco_to}_drc.rpt]
-  set again [eco_unroute_nets $block $marked]
-  puts "ECO: routes of $again nets at the markers taken out: $marked"
-  eco_detailed_route $block $again $build_dir/logs/$eco_to.log 2.0 4 -output_drc $reports/${eco_to}_drc.rpt \
-    -droute_end_iter $eco_route_iterations -drc_report_iter_step 1 -verbose 1
-  set violations [detailed_route_num_drvs]
-}
-set channel [open $reports/${eco_to}.rpt w]
-puts $channel "ECO: detailed route, $unrouted nets routed again, $violations violations left after $eco_route_iterations rounds"
-close $channel
-puts "ECO: $violations violations left"
-
-# Fill again, as the route stage does
-set fill_masters {}
-foreach vt $vt_list {
-  foreach cell {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t} {
-    lappend fill_masters ${cell}_[dict get $vt_tags $vt]
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-write_db $build_dir/$eco_to.odb
+write_db $build_dir/${eco_to}_grt.odb

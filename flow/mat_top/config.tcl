@@ -10,6 +10,9 @@ set abstract_dir $build_dir/abstract
 
 # Partition abstract. A clock port with fewer loads than this drives a tree.
 set abstract_tree_fanout 100
+# The slew in ps at the partitions' clock pins that the abstract assumes, at every corner: flat timing
+# of top-route-12 read 146 ps to 159 ps there at SS and FF (flow/mat_top/abstract.tcl)
+set partition_clock_slew 160
 
 # Synthesis
 set clock_period 889
@@ -108,8 +111,10 @@ set max_hold_buffer_percent 20
 
 # Hold margin in ps of the timing ECO on the routed top. A margin of 12 ps took the top's hold cells
 # to 12.89% of its cell area against the specification's 10% and still left -4.7 ps at FF in
-# sign-off (top-route-8); with 5 ps they were 9.80% (top-route-7).
-set eco_hold_margin 5
+# sign-off (top-route-8); with 5 ps they were 9.80% (top-route-7) and 6.90% (top-route-12), where
+# the route of the new nets left one register file input 5.5 ps below the margin, -0.54 ps in
+# sign-off.
+set eco_hold_margin 8
 
 # The specification's slew limit in ps, and the buffer that the ECO puts before loads that miss it
 set slew_limit 320

@@ -132,8 +132,9 @@ set_dont_use [get_lib_cells */HB*]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 
-# Legalize the new cells, take out the routes of the nets that changed, and route those again,
-# globally from the stored routes and then in detail. The H-tree's nets keep their laid routes.
+# Legalize the new cells, take out the routes of the nets that changed, and route those again
+# globally from the stored routes. The H-tree's nets keep their laid routes. The detailed route is a
+# stage of its own (flow/mat_top/eco_route.tcl), which reads the database written here.
 eco_legalize $block $snapshot
 set changed [eco_changed_nets $block $snapshot]
 set unrouted [eco_unroute_nets $block $changed]
@@ -141,48 +142,4 @@ puts "ECO: [llength $changed] nets changed, routes of $unrouted taken out"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 set tree_nets [htree_guides $block]
 puts "H-tree: guides of $tree_nets nets replaced"
-set unrouted [eco_detailed_route $block $unrouted $build_dir/logs/5_eco.log 2.0 4 -output_drc $reports/5_eco_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1]
-set channel [open $reports/5_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "ECO: detailed route, $unrouted nets routed again, $violations violations left"
-
-# Route the nets at the markers that the router left once more, from their global routes, with their
-# neighbours' routes in place. The route stage and the ECO left one M6 short above u_packet_bank2's
-# register file in top-route-8 and top-route-11, which 40 rounds of the router's own repair did not
-# clear.
-if {$violations > 0} {
-  set marked [eco_marked_nets $block $reports/5_eco_drc.rpt]
-  set again [eco_unroute_nets $block $marked]
-  puts "ECO: routes of $again nets at the markers taken out: $marked"
-  set again [eco_detailed_route $block $again $build_dir/logs/5_eco.log 2.0 4 -output_drc $reports/5_eco_drc.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1]
-  set channel [open $reports/5_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  puts "ECO: detailed route, $again nets at the markers routed again, $violations violations left"
-}
-
-# Count the hold cells that the ECO added
-set added 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr added
-  }
-}
-puts "ECO: $added hold cells in the design"
-
-write_db $build_dir/5_eco.odb
-
-# Time the repaired top at both corners on parasitics extracted afresh
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_eco.spef
-}
-report_timing_summary $reports/5_eco.rpt "routed, after the ECO"
-report_hold_summary $reports/5_eco.rpt "routed, after the ECO"
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/5_eco_hold_paths.rpt
+write_db $build_dir/5_eco_grt.odb

@@ -10,6 +10,52 @@ read_lef $abstract_dir/$partition.lef
 read_db $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
 
+# Give the M7 of each stack's V7 array the kit's enclosure at its end cuts. The kit's via rule
+# M8_M7 gives M7 no enclosure, so the array's M7 ends flush with its first and last cut, which the
+# deck's V7.M7.EN.1 (11 nm on two opposite sides) flags once the V6 cuts below stand as single vias
+# with pads of their own (458 markers in top-route-12). Each array gets an M7 shape of its own M7
+# width over its M8's full length, which leaves 15 to 18 nm beyond the end cuts. Returns the number
+# of shapes added.
+proc enclose_v7_ends {block min_enclosure} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set added 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set patches {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+          continue
+        }
+        set lower {}
+        set upper {}
+        set cuts {}
+        foreach via_box [[$box getBlockVia] getBoxes] {
+          switch [[$via_box getTechLayer] getName] {
+            M7 { set lower $via_box }
+            M8 { set upper $via_box }
+            V7 { lappend cuts [$via_box yMin] [$via_box yMax] }
+          }
+        }
+        if {$lower eq {} || $upper eq {} || [llength $cuts] < 4} {
+          continue
+        }
+        if {[tcl::mathfunc::min {*}$cuts] - [$upper yMin] < $min_enclosure
+            || [$upper yMax] - [tcl::mathfunc::max {*}$cuts] < $min_enclosure} {
+          error "V7 array [[$box getBlockVia] getName]: its M8 ends less than $min_enclosure dbu beyond its cuts"
+        }
+        lassign [$box getViaXY] x y
+        lappend patches [list [expr {$x + [$lower xMin]}] [expr {$y + [$upper yMin]}] \
+          [expr {$x + [$lower xMax]}] [expr {$y + [$upper yMax]}]]
+      }
+      foreach patch $patches {
+        odb::dbSBox_create $swire $m7 {*}$patch STRIPE
+        incr added
+      }
+    }
+  }
+  return $added
+}
+
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -52,6 +98,7 @@ define_pdn_grid -name regfiles -macro -cells $counter_master -halo [list $macro_
 add_pdn_connect -grid regfiles -layers {M4 M5}
 
 pdngen
+puts "Grid: [enclose_v7_ends $block [to_dbu 0.011]] V7 arrays given M7 enclosure at their end cuts"
 
 # Check both supplies
 check_supplies

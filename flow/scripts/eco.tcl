@@ -222,38 +222,54 @@ proc eco_legalize {block snapshot} {
   check_placement -verbose
 }
 
-# Route in detail the nets whose routes were taken out. The detailed router can stop on a pin that
-# has no access point left between the routes that it keeps (DRT-1231, at a scan enable pin of the
-# partition's u_match_delay in stage-route-9). The stage's log then names the pin: the routes of
-# every net with a pin on a cell within radius um of that pin's cell are taken out too, and the route
-# runs again, up to tries times. Where the log names no pin, the routes of every net are taken out
-# and every net is routed again from its global route, which the ECO kept. Returns the number of nets
-# routed again.
-proc eco_detailed_route {block unrouted log_file radius tries args} {
-  set seen 0
-  for {set try 1} {$try <= $tries} {incr try} {
-    if {![catch {detailed_route {*}$args} message]} {
-      return $unrouted
+# Route in detail the nets whose routes were taken out, in a stage of its own that reads the database
+# written after the incremental global route. The detailed router can stop on a pin that has no
+# access point left between the routes that it keeps (DRT-1231: at a scan enable pin of the
+# partition's u_match_delay in stage-route-9, at a counter register's D pin of u_byte_bank0 in
+# top-route-13). Run again in the same session after such a stop, it stalled at 382 markers that
+# did not move in 40 rounds (top-route-13), so the stage records the pin in pins_file and exits with
+# code 3, and the Makefile runs it again in a new process. Each run first takes out the routes of
+# every net with a pin on a cell within radius um of each pin recorded so far
+# (eco_prepare_route); from max_pins recorded stops on, it takes out the routes of every net, which
+# are then routed again from their stored global routes.
+
+# The pins recorded in pins_file, one a line
+proc eco_access_pins {pins_file} {
+  if {![file exists $pins_file]} {
+    return {}
+  }
+  set channel [open $pins_file]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  return [lsearch -all -inline -not -exact $pins {}]
+}
+
+# Take out the routes of the nets around each recorded pin, or of every net from max_pins pins on.
+# Returns the number of routes taken out.
+proc eco_prepare_route {block pins_file radius max_pins} {
+  set pins [eco_access_pins $pins_file]
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  if {[llength $pins] >= $max_pins} {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
     }
-    set pins {}
-    if {[file exists $log_file]} {
-      set channel [open $log_file]
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-      close $channel
-    }
-    set pins [lmap {- pin} $pins {set pin}]
-    if {[llength $pins] <= $seen} {
-      break
-    }
-    set pin [lindex $pins end]
-    set seen [llength $pins]
+    puts "ECO: the detailed route stopped at [llength $pins] pins ($pins); the routes of every net taken out ($unrouted)"
+    return $unrouted
+  }
+  set reach [to_dbu $radius]
+  set names {}
+  foreach pin $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
-      break
+      error "ECO: no cell for the recorded pin $pin"
     }
     set box [$inst getBBox]
-    set reach [to_dbu $radius]
-    set names {}
     foreach other [$block getInsts] {
       set other_box [$other getBBox]
       if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
@@ -267,20 +283,47 @@ proc eco_detailed_route {block unrouted log_file radius tries args} {
         }
       }
     }
-    set more [eco_unroute_nets $block [lsort -unique $names]]
-    incr unrouted $more
-    puts "ECO: the detailed route stopped at $pin ($message); routes of $more nets within $radius um taken out, try [expr {$try + 1}]"
   }
-  puts "ECO: the detailed route of the changed nets stopped ($message); every net is routed again from its global route"
-  set unrouted 0
+  set unrouted [eco_unroute_nets $block [lsort -unique $names]]
+  puts "ECO: routes of $unrouted nets within $radius um of the pins of earlier stops taken out: $pins"
+  return $unrouted
+}
+
+# The signal nets that have no route and more than one pin: the nets that the detailed router routes
+proc eco_unrouted_count {block} {
+  set count 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
     }
   }
-  detailed_route {*}$args
-  return $unrouted
+  return $count
+}
+
+# Route in detail. On a stop at a pin without access point (DRT-1231 in this run's log), record the
+# pin and end the stage with code 3, so that it runs again in a new process. A pin that stops the
+# route again is recorded again, which brings the next run nearer to routing every net; a stop after
+# that, or any other failure, is an error.
+proc eco_detailed_route {log_file pins_file max_pins args} {
+  if {![catch {detailed_route {*}$args} message]} {
+    return
+  }
+  set pins {}
+  if {[file exists $log_file]} {
+    set channel [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+  }
+  if {[llength $pins] == 0 || [llength [eco_access_pins $pins_file]] >= $max_pins} {
+    error "ECO: the detailed route stopped: $message"
+  }
+  set pin [lindex $pins end]
+  set channel [open $pins_file a]
+  puts $channel $pin
+  close $channel
+  puts "ECO: the detailed route stopped at $pin ($message); the stage runs again in a new process"
+  exit 3
 }
 
 # The signal nets that a detailed router's marker report names, as in "srcs: net:A net:B"
