@@ -11,10 +11,13 @@ Hand-off views
 ==============
 
 The Makefile builds every view from a clean checkout (``make mat_stage-final mat_top-final``, then
-``make flat-timing``). The views come from the runs listed in runs/. No run has signed off yet, and
-the latest partition (runs/, stage-route-10) is open on one router marker beside an SRAM pin and the
-slew at two pins, and the latest top (runs/, top-route-12) on hold at one register file input, its
-static drop and DRC at its supply stacks, so today's views are for floorplanning and budgeting only.
+``make flat-timing``). The views come from the runs listed in runs/. The partition, as ``make``
+builds it from a clean checkout, is signed off (runs/, stage-route-12: SIGNOFF PASS). The top is not:
+the latest top with a sign-off run (runs/, top-route-12) is open on hold at one register file input,
+its static drop and DRC at its supply stacks, so the top's views are for floorplanning and budgeting
+only. The partition's Liberty views are written with 160 ps of slew at the clock pin, the slew that
+the top's H-tree delivers at each partition's tap; a top that drives the clock pin with a sharper
+edge reads the partition's interface arcs a few picoseconds pessimistic.
 
 .. list-table::
    :header-rows: 1
