@@ -16,8 +16,10 @@ builds it from a clean checkout, is signed off (runs/, stage-route-12: SIGNOFF P
 the latest top with a sign-off run (runs/, top-route-12) is open on hold at one register file input,
 its static drop and DRC at its supply stacks, so the top's views are for floorplanning and budgeting
 only. The partition's Liberty views are written with 160 ps of slew at the clock pin, the slew that
-the top's H-tree delivers at each partition's tap; a top that drives the clock pin with a sharper
-edge reads the partition's interface arcs a few picoseconds pessimistic.
+the top's H-tree delivers at each partition's tap (146 ps to 159 ps in flat timing of
+top-route-12). The slew moves every interface arc: at FF, the hold of ``vec_in_data[315]`` is
+156.7 ps with it and 142.7 ps with an ideal edge. A top whose tree delivers another slew writes the
+views again with its own figure (``partition_clock_slew`` in ``flow/mat_top/config.tcl``).
 
 .. list-table::
    :header-rows: 1
