@@ -151,7 +151,15 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp
 	@cat $(TOP_DIR)/reports/5_eco_before.rpt $(TOP_DIR)/reports/5_eco.rpt
 
 # Fill, hand-off views and drop analysis
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_eco.odb FORCE
+# The nets around the router's markers left after the ECO, routed again (flow/mat_top/markers.tcl)
+$(TOP_DIR)/5_markers.stamp: $(TOP_DIR)/5_eco.odb FORCE
+	$(call top_stamp,$< $(TOP_DIR)/reports/5_eco_drc.rpt flow/mat_top/markers.tcl flow/scripts/eco.tcl $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+
+$(TOP_DIR)/5_markers.odb: $(TOP_DIR)/5_markers.stamp
+	$(call top_openroad,5_markers,flow/mat_top/markers.tcl)
+	@cat $(TOP_DIR)/reports/5_markers.rpt
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_markers.odb FORCE
 	$(call top_stamp,$< flow/mat_top/final.tcl $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc &: $(TOP_DIR)/6_final.stamp
@@ -188,9 +196,10 @@ mat_top-htree: $(TOP_DIR)/4_1_htree.odb
 mat_top-cts: $(TOP_DIR)/4_cts.odb
 mat_top-route: $(TOP_DIR)/5_route.odb
 mat_top-eco: $(TOP_DIR)/5_eco.odb
+mat_top-markers: $(TOP_DIR)/5_markers.odb
 mat_top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 FORCE:
 
 .PHONY: FORCE mat_top-abstract mat_top-synth mat_top-floorplan mat_top-pdn mat_top-place mat_top-htree \
-  mat_top-cts mat_top-route mat_top-eco mat_top-final mat_top-budgets
+  mat_top-cts mat_top-route mat_top-eco mat_top-markers mat_top-final mat_top-budgets
