@@ -13,13 +13,18 @@ Hand-off views
 The Makefile builds every view from a clean checkout (``make mat_stage-final mat_top-final``, then
 ``make flat-timing``). The views come from the runs listed in runs/. The partition, as ``make``
 builds it from a clean checkout, is signed off (runs/, stage-route-12: SIGNOFF PASS). The top is not:
-the latest top with a sign-off run (runs/, top-route-12) is open on hold at one register file input,
-its static drop and DRC at its supply stacks, so the top's views are for floorplanning and budgeting
+its whole run (runs/, top-route-15) is open on its static drop alone, 1.03% on VDD and 1.33% on VSS
+against 1.0%, and flat timing across both levels still misses hold at SS behind the partitions'
+outputs (-19.9 ps at the egress registers), so the top's views are for floorplanning and budgeting
 only. The partition's Liberty views are written with 160 ps of slew at the clock pin, the slew that
 the top's H-tree delivers at each partition's tap (146 ps to 159 ps in flat timing of
 top-route-12). The slew moves every interface arc: at FF, the hold of ``vec_in_data[315]`` is
 156.7 ps with it and 142.7 ps with an ideal edge. A top whose tree delivers another slew writes the
-views again with its own figure (``partition_clock_slew`` in ``flow/mat_top/config.tcl``).
+views again with its own figure (``partition_clock_slew`` in ``flow/mat_top/config.tcl``). The views
+give each output one clock-to-output, the late one, for early and late paths alike: a hold check
+behind a partition's output reads its data about 35 ps late at SS (402 ps to 410 ps in the SS view
+to ``vec_out_data[348]``, 366.7 ps on the early path in flat timing of top-route-15), so judge hold
+there by flat timing.
 
 .. list-table::
    :header-rows: 1
