@@ -37,8 +37,9 @@ now have their M7 enclosure), lvs, power (337.9 mW) and levels, which reads the 
 SIGNOFF PASS. Across both levels, flat timing misses setup by 3.7 ps at SS and hold by 19.9 ps at
 SS, at the egress registers behind u_stage3's outputs, and by 3.7 ps at FF; the clock skew (173.4 ps
 at SS) and the insertion delay at SS (646.1 ps, at a register file's read clock) miss too (own
-checks). The hold miss comes from the partition's views, which give each output one clock-to-output,
-the late one (see runs, top-route-15). Every known miss stands in `signoff/pending`.
+checks). By the reading in runs (top-route-15), the hold miss at SS follows from the partition's
+views, which give each output one clock-to-output, the late one, so the top repairs hold behind the
+outputs on a data arrival about 35 ps later than flat timing's early path. Every known miss stands in `signoff/pending`.
 
 Earlier tops: top-route-12 on stage-route-9's views, whose whole run was open on hold at one
 register file input, the drop, the V7 enclosures and levels; top-route-14, the ECO of top-route-13
