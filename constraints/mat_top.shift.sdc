@@ -18,6 +18,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# The partition's timing views already carry its own derate: write_timing_model gives each output
+# one clock-to-output arc, from the late path (1.05) of the partition's constraints. An early path
+# through a partition therefore takes 0.95 / 1.05 of that arc, as flat timing reads it: at SS flat
+# timing gave 366.7 ps from u_stage3's clock pin to vec_out_data[348] where the view gives 402 ps to
+# 410 ps (top-route-15). The late arc keeps the top's 1.05 on top of the view's, which leaves setup
+# through the partitions' outputs pessimistic. Flat timing reads both netlists and has no such cell.
+set partition_views [get_lib_cells -quiet */mat_stage]
+if {[llength $partition_views] > 0} {
+  set_timing_derate -early 0.905 -cell_delay $partition_views
+}
+
 # Hold scan enable high, so that every flop shifts its chain and every clock gate stays open.
 set_case_analysis 1 [get_ports scan_en]
 

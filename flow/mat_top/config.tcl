@@ -39,7 +39,11 @@ set edge_pin_pitch 0.144
 set rail_width 0.018
 set local_strap_width 0.12
 set local_strap_spacing 0.072
-set local_strap_pitch 5.4
+# A pair every 2.7 um: the register files draw their current through the M5 straps that cross
+# their M4 pins, and with a pair every 5.4 um the sign-off's static drop at u_byte_bank0's register
+# file was 1.03% on VDD (top-route-15); on that layout with a pair every 2.7 um (grid probe p2) the
+# register files stood below the partitions' 0.70%.
+set local_strap_pitch 2.7
 set local_strap_offset 0.3
 # M8 and M9 straps. Fed from M9, the partitions draw their current through the stacks where the
 # M8 straps cross their M5 pins, and with a pair every 10.8 um the sign-off's static drop was 2.07%
@@ -54,6 +58,15 @@ set upper_strap_offset 2.0
 set stack_split_cuts {M6 0.09}
 set upper_cut_pitch 0.078
 set top_cut_pitch 0.114
+# Bridges at the partitions' centres. The sign-off's static analysis draws a partition's current
+# from the middle of each of its M5 supply pins (and from their ends), and the M8 strap over the
+# partitions' centre line is VDD's: on top-route-15 each VSS pin's middle lay 1.15 um of 0.12 um M5
+# from the nearest VSS stack, and u_stage0 read 9.28 mV (1.33%) on VSS against 4.63 mV on VDD.
+# Each pin whose net has no strap over its middle gets an M7 bridge of this width beside it, joined
+# to the pin by V5 and V6 cuts all the way between its net's two nearest straps and to both straps
+# by V7 arrays this far apart. M7 may be at most 0.64 um wide.
+set bridge_width 0.6
+set bridge_v7_pitch 0.2
 
 # Placement
 set place_density 0.60

@@ -210,6 +210,17 @@ set leaf_y [free_track $horizontal_obstacles 1 $tap_y [lindex $taps 0 1] [lindex
   $trunk_width $trunk_pitch $trunk_offset]
 puts [format "H-tree: trunk on %s at y %.3f um, leaves on %s at y %.3f um" $htree_trunk_layer $trunk_y $htree_leaf_layer $leaf_y]
 
+# Each drop takes the free track nearest to its pair's midpoint. With the strip's M5 straps every
+# 2.7 um, a via stack stands on the midpoint of the east pair; the leaves' two halves then differ
+# by twice the shift, a few tenths of a micron of M6.
+set midpoints $pairs
+set pairs [lmap x $midpoints {
+  free_track $vertical_obstacles 0 $x $leaf_y $trunk_y $drop_width $drop_pitch $drop_offset
+}]
+foreach x $pairs midpoint $midpoints {
+  puts [format "H-tree: drop at x %.3f um, %.3f um from the midpoint of its taps" $x [expr {$x - $midpoint}]]
+}
+
 # Place the root below the trunk, a buffer above the first and third channels, and the feed of
 # the top's own register tree beside the root
 set buffer_y [expr {$trunk_y - 1.0}]

@@ -56,6 +56,147 @@ proc enclose_v7_ends {block min_enclosure} {
   return $added
 }
 
+# Bridge each partition supply pin whose net has no M8 strap over the pin's middle to its net's
+# two nearest straps, above and below the middle (config.tcl). The bridge is an M7 rectangle of the
+# given width on the pin's free side, away from the pin of the other net beside it, from the lower
+# of those straps to the upper. V5 and V6 cuts, as single vias like the stacks' own, join it to the
+# pin all along the way between the two straps, and further V7 arrays like the stacks' own join it
+# to both straps. The cuts close the gaps between the straps there to M6, so the H-tree's leaves
+# take the next gap. Returns the number of bridges.
+proc bridge_partition_centres {block master_name width v7_pitch} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend boxes [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    dict set straps $net_name [lsort -unique $boxes]
+  }
+  set half_width [to_dbu 0.016]
+  set pitch [to_dbu 0.09]
+  set margin [to_dbu 0.085]
+  set bridges 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "bridges: [$inst getName] is not in R0"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    set height [[$inst getMaster] getHeight]
+    # The full-height pins of each net, as centre x and y
+    set pins {}
+    foreach net_name {VDD VSS} {
+      set centres {}
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry yMax] - [$geometry yMin] > $height / 2} {
+            lappend centres [list [expr {$origin_x + ([$geometry xMin] + [$geometry xMax]) / 2}] \
+              [expr {$origin_y + ([$geometry yMin] + [$geometry yMax]) / 2}]]
+          }
+        }
+      }
+      if {[llength $centres] == 0} {
+        error "bridges: [$inst getName] has no full-height $net_name pin"
+      }
+      dict set pins $net_name $centres
+    }
+    foreach net_name {VDD VSS} other {VSS VDD} {
+      set net [$block findNet $net_name]
+      foreach centre [dict get $pins $net_name] {
+        lassign $centre pin_x pin_y
+        # The net's nearest straps below and above the pin's middle; none may cover it
+        set below {}
+        set above {}
+        set covered 0
+        foreach strap [dict get $straps $net_name] {
+          lassign $strap low high
+          if {$low <= $pin_y && $pin_y <= $high} {
+            set covered 1
+          } elseif {$high < $pin_y && ($below eq {} || $high > [lindex $below 1])} {
+            set below $strap
+          } elseif {$low > $pin_y && ($above eq {} || $low < [lindex $above 0])} {
+            set above $strap
+          }
+        }
+        if {$covered} {
+          continue
+        }
+        if {$below eq {} || $above eq {}} {
+          error "bridges: [$inst getName]'s $net_name pin at x [to_um $pin_x] lacks a strap on one side"
+        }
+        # The pin's stacks in those straps give the vias
+        set vias {}
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            if {![$box isVia]} {
+              continue
+            }
+            lassign [$box getViaXY] x y
+            if {$x != $pin_x} {
+              continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            set cut {}
+            foreach via_box [$via getBoxes] {
+              if {[[$via_box getTechLayer] getType] eq "CUT"} {
+                set cut [[$via_box getTechLayer] getName]
+              }
+            }
+            foreach strap [list $below $above] side {below above} {
+              if {[lindex $strap 0] <= $y && $y <= [lindex $strap 1]} {
+                dict set vias $side $cut [list $via $y]
+              }
+            }
+          }
+        }
+        foreach side {below above} {
+          foreach cut {V5 V6 V7} {
+            if {![dict exists $vias $side $cut]} {
+              error "bridges: no $cut in the stack of [$inst getName]'s $net_name pin at x [to_um $pin_x] $side its middle"
+            }
+          }
+        }
+        # Away from the other net's nearest pin
+        set other_x [lindex [lsort -real -index 0 [lmap pin [dict get $pins $other] {
+          list [expr {abs([lindex $pin 0] - $pin_x)}] [lindex $pin 0]
+        }]] 0 1]
+        set side [expr {$other_x > $pin_x ? -1 : 1}]
+        set near_x [expr {$pin_x - $side * $half_width}]
+        set far_x [expr {$near_x + $side * [to_dbu $width]}]
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $m7 [expr {min($near_x, $far_x)}] [lindex $below 0] \
+          [expr {max($near_x, $far_x)}] [lindex $above 1] STRIPE
+        # V5 and V6 cuts on the stacks' pitch between the two straps
+        set v5 [lindex [dict get $vias below V5] 0]
+        set v6 [lindex [dict get $vias below V6] 0]
+        for {set y [expr {[lindex $above 0] - $margin}]} {$y >= [lindex $below 1] + $margin} {incr y -$pitch} {
+          odb::dbSBox_create $swire $v5 $pin_x $y STRIPE
+          odb::dbSBox_create $swire $v6 $pin_x $y STRIPE
+        }
+        # V7 arrays across the bridge under both straps
+        foreach strap_side {below above} {
+          lassign [dict get $vias $strap_side V7] v7 y
+          for {set offset [to_dbu $v7_pitch]} {$offset <= [to_dbu $width] - [to_dbu 0.1]} {incr offset [to_dbu $v7_pitch]} {
+            odb::dbSBox_create $swire $v7 [expr {$pin_x + $side * $offset}] $y STRIPE
+          }
+        }
+        incr bridges
+      }
+    }
+  }
+  return $bridges
+}
+
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -99,6 +240,7 @@ add_pdn_connect -grid regfiles -layers {M4 M5}
 
 pdngen
 puts "Grid: [enclose_v7_ends $block [to_dbu 0.011]] V7 arrays given M7 enclosure at their end cuts"
+puts "Grid: [bridge_partition_centres $block $partition $bridge_width $bridge_v7_pitch] partition pins bridged to their net's strap"
 
 # Check both supplies
 check_supplies
