@@ -104,6 +104,66 @@ if {![grt::have_routes]} {
 global_route -start_incremental
 set snapshot [eco_snapshot $block]
 
+# Bring every leaf of the port register columns within port_leaf_tolerance of the columns' mean
+# clock arrival at SS, now that the clock wires are routed and extracted. The clock stage balanced
+# the leaves on estimated wires, and in top-route-16 the leaf of ingress_valid's register alone came
+# 44.7 ps before the mean of the 1,090 port registers in sign-off, against 44.45 ps of port skew.
+# A leaf that comes too early gets delay buffers after its driver, one at a time.
+proc column_registers {group} {
+  set found {}
+  set frontier [list [get_nets core_clk_$group]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [get_nets -of_objects $output]
+          }
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+          lappend found [get_full_name $pin]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $found] == 0} {
+    error "no registers on core_clk_$group"
+  }
+  return $found
+}
+set port_leaf_tolerance 10.0
+set port_pins [concat [column_registers ingress] [column_registers egress]]
+set port_mean [mean_arrival $port_pins ss]
+set port_leaves [dict create]
+foreach pin $port_pins {
+  dict lappend port_leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+}
+set port_leaf_delays 0
+dict for {leaf leaf_pins} $port_leaves {
+  for {set step 0} {$step < $max_clock_padding} {incr step} {
+    set early [expr {$port_mean - [mean_arrival $leaf_pins ss]}]
+    if {$early <= $port_leaf_tolerance} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins [lindex $leaf_pins 0]]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set location [lmap value [$inst getLocation] {to_um $value}]
+    incr port_leaf_delays
+    insert_buffer -net [get_full_name $net] -buffer_cell $clock_padding_cell -location $location \
+      -buffer_name port_leaf_delay$port_leaf_delays -net_name core_clk_port_leaf_delay$port_leaf_delays
+  }
+  if {$step > 0} {
+    puts [format "ECO: port register leaf %s of %d registers, %.1f ps from the mean of %.1f ps after %d delay buffers" \
+      $leaf [llength $leaf_pins] [expr {[mean_arrival $leaf_pins ss] - $port_mean}] $port_mean $step]
+  }
+}
+puts [format "ECO: %d delay buffers on port register leaves more than %.1f ps before the mean of %d registers at %.1f ps" \
+  $port_leaf_delays $port_leaf_tolerance [llength $port_pins] $port_mean]
+
 # Repair slew and capacitance first, with the scan enable free: under its case analysis the resizer
 # left the enable's nets alone, and the routed top's scan enable pins of u_byte_bank3's registers
 # saw 374 ps of slew at SS against 320 ps (top-route-7). The resizer estimates these nets with its
