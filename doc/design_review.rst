@@ -183,6 +183,215 @@ The plan as fixed was reviewed again in the same way and three more faults were 
      - The testbench's host, which keeps the rule, ``+test=update``, and the handshake model's host
      - Model: pass, 253,098 states. Testbench: RTL pass.
 
+Third review, at ten lookups
+============================
+
+The design was built with ``LOOKUPS`` = 10 (the specification, section Sizing), where the plan
+reviewed before any design work had eight. Each stage therefore has ten lookup SRAMs, nine byte
+selects and an AND of eleven inputs for each rule, and the design has 52 SRAMs instead of 44. The
+review was repeated at this size in the same three areas. The RTL, the specification, the interface,
+the run records and the partition's floorplan script were read, concrete cases were worked through
+them, and only faults that a failing case shows were kept. No tool was run for this review. The first
+table says, for each earlier finding, whether ten lookups change its failing case, its fix or what
+covers it, with the status of the latest runs. The second table gives the faults that ten lookups
+bring. The new findings are numbered on from R3 to keep every ID unique in this file.
+
+Earlier findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - ID
+     - Failing case or what was checked
+     - Severity
+     - Fix or finding
+     - Covered by
+     - Status
+   * - O1
+     - All 40 lookup SRAMs are reached through ``mat_lookup_ram`` (``rtl/mat_lookup_ram.sv``, line 14).
+       The project's model replaces the word on a write and reads X after a write or a cycle without
+       a read (``rtl/macro_models/fakeram_256x128.v``, lines 14 to 27). Two more instances a stage of the
+       same wrapper change neither the case nor the fix.
+     - Serious
+     - Unchanged. Note that the rewrite in ``+test=match`` picks lookups 0 to 8 (``tb/mat_tb.sv``,
+       line 958), so the tag lookup is rewritten only by ``+test=update`` and ``+test=counters``
+       (lines 1023 and 1155), on the same model.
+     - As in the first review
+     - Bench and gatesim pass in the whole sign-off runs of stage-route-12 and top-route-15. Whether
+       gatesim starts from a random state was not checked.
+   * - O2
+     - Valid and hit stay in ungated flops with reset (``rtl/mat_stage_pipe.sv``, line 29,
+       ``rtl/mat_match.sv``, line 92, ``rtl/mat_action.sv``, line 63), and the hit needs a valid header
+       without drop (``rtl/mat_match.sv``, line 89). ``LOOKUPS`` enters none of these lines.
+     - Serious
+     - Unchanged
+     - ``+test=counters``
+     - Bench passes (stage-route-12, top-route-15).
+   * - O3, O4, O5
+     - The counter banks, their valid vectors, the forwarding and the result register are in the top,
+       which has no ``LOOKUPS`` parameter and instantiates the four stages without an override
+       (``rtl/mat_top.sv``, lines 140 to 218).
+     - Serious, Serious, Minor
+     - Unchanged
+     - As in the first review
+     - Bench and crossings pass (top-route-15). Counter model passes (the specification, section
+       Model checking).
+   * - L1, L2, L3
+     - In the ring node, ``LOOKUPS`` enters only the decode of the table and the byte-select index
+       (``rtl/mat_ring_node.sv``, lines 156 and 168). The handshake, the reset flag and the slot rules
+       do not depend on it, and neither do the minimum reset lengths, because every valid flop takes
+       the reset at one edge (the specification, section Minimum lengths).
+     - Serious
+     - Unchanged
+     - As in the first review
+     - Bench passes. Handshake model passes with 253,098 states.
+   * - L4
+     - The range checks follow ten lookups. Tables 0 to 9 are lookups and byte-select index 0 to 8 is
+       legal (``rtl/mat_ring_node.sv``, lines 156 and 168), as the interface, section Ring commands,
+       states. The bench sends table 10 and select index 9 and expects error (``tb/mat_tb.sv``,
+       lines 1317 and 1332 to 1333).
+     - Minor
+     - Unchanged, and its test already uses the ten-lookup ranges.
+     - ``+test=ring_errors``
+     - Bench passes.
+   * - B1
+     - At ten lookups the partition is 131.328 um wide (the specification, section Partition), which
+       lengthens the H-tree's unshared branches. The 14 ps of tree OCV in the partition's budgets file
+       was measured on the tree of this outline (top-route-3), and the tap spread of top-route-15
+       (4.3 ps) stays inside the 6 ps that the budgets allow.
+     - Serious
+     - The case and the fix are unchanged. The covering run now exists and fails. Its record traces
+       the hold miss to the partition's timing views, which give each output one clock-to-output,
+       and not to the lookup count.
+     - As in the first review
+     - Port skew passes (top-route-15). Flat hold misses by 19.9 ps at SS behind ``u_stage3`` and by
+       3.7 ps at FF (top-route-15), on the pending list.
+   * - B2
+     - The die is 585.36 um wide with the clock port at x = 292.68 um. The centres of the first and
+       third channels lie 141.26 um either side of it and the partition centres a further 70.63 um
+       out, so the tree stays symmetric at the ten-lookup outline (the specification, sections Top
+       and Clocks).
+     - Serious
+     - Unchanged
+     - As in the first review
+     - Tap spread 4.3 ps at SS and 3.6 ps at FF (top-route-15). Skew (173.4 ps) and insertion
+       (646.1 ps) miss at SS at a counter regfile's read clock, which is not on the H-tree.
+   * - B3
+     - The top's grid and its static drop were read from top-route-15. Ten lookups add 5 mW of assumed
+       SRAM power to each partition (26.5 mW against 21.5 mW at eight, the specification, section
+       Power), and that current reaches the top's grid at the partition pins.
+     - Minor
+     - The fix is unchanged. The extra SRAM power adds to the drop at the partitions, which is the
+       open check (see R1).
+     - As in the first review
+     - Grid passes. The drop is 1.03% on VDD and 1.33% on VSS against 1.0% (top-route-15), on the
+       pending list.
+   * - R1
+     - The top's drop counts each partition at its run's 66.45 mW, which includes the ten lookup
+       SRAMs. In top-route-8 the drop read at most 0.99% with the partitions at their Liberty power,
+       and 1.29% on VSS at ``u_stage0`` with their run's power, so the partitions' current sets the
+       drop there.
+     - Serious
+     - The fix (counting the partitions) is unchanged and in place. Ten lookups make the failing
+       figure larger, by an amount that no run has measured.
+     - The ir check of the top's sign-off
+     - Open, VSS 1.33% at ``u_stage0`` (top-route-15).
+   * - R2, R3
+     - The core reset's cancel of a pending command and the host rule involve no lookup count.
+     - Serious
+     - Unchanged
+     - As in the second review
+     - Bench passes. Handshake model passes.
+
+New findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+     - Status
+   * - R4
+     - The specification, section Setup at SS, plans the path from the previous stage's output
+       register through the byte multiplexers to the key register at about 450 ps, with 348 ps of
+       margin. With five SRAMs a row, the fifth faces a channel of its own on the east edge
+       (``flow/mat_stage/floorplan.tcl``, lines 41 and 114 to 120). In the north row that is
+       lookup 4, a selected byte. Its key register is fixed beside the SRAM's address pins, at
+       5 × 16.72 + 2 × 16 = 115.6 um from the west edge of the core, where the vector enters.
+       Extracted before the ECO, the partition missed setup by 55.2 ps from ``vec_in_data[31]`` to
+       ``u_key.lookup[4].key_q[7]`` (stage-route-8), and the one endpoint left after the ECO was
+       ``u_key.lookup[4].key_q[3]`` (stage-route-9).
+     - Minor
+     - The path is met after the ECO, so no design change is needed now. The table in the
+       specification must give the paths as measured at ten lookups: the vector to lookup 4's key
+       register as the partition's limit, and the bitmap AND and encoder at
+       about 700 ps (stage-place-2, +140 ps at placement). A later change that adds delay at the
+       vector's entry or in the north-east channel will show first on this path.
+     - The slack check of the partition's sign-off, and flat timing
+     - Slack passes with +3.24 ps (stage-route-12). The record of top-route-15 does not say where
+       its flat setup miss of 3.7 ps lies. The table still gives the plan's figures.
+   * - R5
+     - The specification, section Sizing, sets ``LOOKUPS`` to 10 because the synthesized partition
+       (21,411 cells, first-synthesis) is nearest the 24,000 cells of the specification's
+       requirements. Those requirements give about 110,000 cells and 44 SRAMs as placed, and their
+       24,000 a partition and 13,000 at the top add up to that total. Placed, the partition has
+       25,942 cells (stage-route-12, counted by the SLVT check of top-route-15), so the section
+       compares a synthesized count with a placed one.
+     - Minor
+     - The section must compare placed counts, or state that it compares a synthesized count. No
+       partition was placed at eight lookups, so whether eight would be nearer once placed is not
+       known. Ten stays inside the accepted range of six to ten, and the section already gives the
+       52 SRAMs against 44.
+     - The cell and SRAM rows of the README's table of targets
+     - Open (text of the specification)
+
+Checked without a new fault
+---------------------------
+
+In ordinary operation, a header was followed through one stage. The key register takes nine selected
+bytes and the tag (``rtl/mat_stage_key.sv``, lines 36 to 60), each key byte addresses its own SRAM,
+and rule r matches when bit r of all ten bitmaps and of the mask is set (``rtl/mat_match.sv``,
+lines 33 to 42). The first-match encoder works on the 128 candidates alone (lines 44 to 86), so its
+depth does not change with the lookup count. A write to any of tables 0 to 9 still waits for a bubble
+at the key register (``rtl/mat_stage_config.sv``, line 43), so a header keeps its read. ``LOOKUPS`` is
+10 in the RTL and in the reference model (``model/mat_model_pkg.sv``, line 6). The testbench loads all
+ten tables of every stage, and ``+test=match`` probes each lookup that does not steer, the tag lookup
+included. No fault was found.
+
+In limits, errors and mode changes, the range checks above, the reset values and the scan enable
+were checked. A core reset clears all nine byte selects and the mask (``rtl/mat_stage_config.sv``,
+lines 64 to 91), so headers pass unchanged after it as the interface, section Core reset, states. The
+odd SRAM of the south row carries lookup 9, whose bitmap registers stand in one column far from the
+driver of their scan enable. That column missed the slew limit (447 ps in stage-route-5, 411.6 ps in
+stage-route-9), and the ECO now buffers it (the electrical check passes in stage-route-12). No open
+fault was found.
+
+In the budgets, the following were recomputed or read at ten lookups and found consistent:
+
+* the macro area of 14,405.95 um\ :sup:`2` and the outline of 131.328 × 248.400 um (the
+  specification, section Sizing), at 53.7% utilization at the floorplan and 58.29% routed
+  (stage-route-12), with a core 1.87 times as tall as wide
+* the hold-buffer estimate for ten SRAMs (3.6%), against 6.17% in the partition and 8.46% at the
+  top (top-route-15), and SLVT at 19.40% and 8.17% (top-route-15)
+* the partition's SRAM power of 26.5 mW and its static drop of 0.87% against 2.0% (stage-route-12)
+* the 545 vector pins at two and three M4 tracks in turn, which span about 65 um of the 76.08 um
+  band (stage-route-3) with the eleven ring pins above them, and the 27 north pins in the 16 um
+  channel of the second pair
+* the AND of each rule, which grows from nine to eleven inputs and needs three levels of three-input
+  gates instead of two, because cells of four and more inputs are left out of the partition
+* the entry of the vector, where each bit feeds nine byte multiplexers, which was the routing hot spot
+  from stage-route-2 to stage-route-7 and is routed with no marker in stage-route-12
+
+Note that the specification, section Partition, still gives the vector pins a pitch of two tracks
+and a span of 52.3 um, which stage-route-3 changed.
+
 Model checking
 ==============
 

@@ -763,11 +763,13 @@ ABC with the ASAP7 LVT, RVT and SLVT cells at SS and 889 ps, before placement) g
      - 11
 
 Each lookup adds about 1,340 cells, one ``fakeram_256x128`` and 1,404.48 / 0.54 = 2,601 um\ :sup:`2`
-of outline before its cells. The 24,000 cells of the requirements are nearest at 10, so ``LOOKUPS`` is
-10. A stage therefore has ten lookup SRAMs (tables 0 to 9), nine byte selects (0 to 8) and 11 macros,
-and the design has 52 SRAMs, against 44 at the planned 8. The top's own logic gave 19,369 cells at
+of outline before its cells. The 24,000 cells of the requirements are an estimate as placed, and of
+these synthesized counts the one at 10 is nearest to it, so ``LOOKUPS`` is 10. A stage
+therefore has ten lookup SRAMs (tables 0 to 9), nine byte selects (0 to 8) and 11 macros, and the design has 52 SRAMs, against 44 at the planned 8. The top's own logic gave 19,369 cells at
 synthesis, against the 13,000 planned, which is within the specification's size limit of
-1.5 × 26,000 = 39,000 cells. In all, synthesis gives 4 × 21,411 + 19,369 = 105,013 cells.
+1.5 × 26,000 = 39,000 cells. In all, synthesis gives 4 × 21,411 + 19,369 = 105,013 cells. Placed and
+routed, the partition has 25,942 cells (stage-route-12). No partition was placed at eight lookups,
+so the comparison at equal stages of the flow was not made.
 
 Partition
 ---------
@@ -893,6 +895,15 @@ the difference between flat timing and the partition alone, 26 ps in all.
      - 240 ps + about 160 ps
      - 240 ps + (864 − 240) / 1.05 = 240 ps + 594 ps
      - 434 ps
+
+These are the plan's figures. At ten lookups the first path is the longest in practice where it
+ends at lookup 4's key register. Lookup 4 is the fifth SRAM of the north row, whose address pins
+face a channel of their own at the east edge, so its key register stands about 115.6 um from the
+west edge where the vector enters. Extracted before the ECO, that path missed by 55.2 ps
+(``vec_in_data[31]`` to ``u_key.lookup[4].key_q[7]``, stage-route-8 in runs/), and its
+``key_q[3]`` was the last endpoint that the ECO of stage-route-9 left. The partition as signed off
+meets setup with 3.24 ps to spare (stage-route-12). A change that adds delay at the vector's entry or
+in the north-east channel will show on this path first.
 
 Ports
 -----
