@@ -979,8 +979,14 @@ resizer would put it at the net's driver, which for an input is the pin on the w
 delay cells there made the west end of the band unroutable. At the top the view of the launching
 partition is derated early as a whole, and the ingress registers feed stage 0 from the top's own
 column. The top must therefore add the hold delay that the views still ask for on the nets into the
-partitions, in the channels and the ingress column, and flat timing decides. The scan connections between partitions see the same case
-in ``shift``, nine bits a boundary.
+partitions, in the channels and the ingress column, and flat timing decides. The scan connections
+between partitions see the same case in ``shift``, nine bits a boundary.
+
+The partition's views give each output a single clock-to-output arc, which already carries the late
+derate of the partition's constraints. The top's constraints therefore derate the views' cell delays
+early by 0.95 / 1.05 = 0.905, so that an early path through a partition output reads as it does in
+flat timing, and keep the top's late derate of 1.05 on them, which leaves setup through those
+outputs pessimistic by about 5%.
 
 The SRAM inputs need 50 ps of hold at every corner, 55 ps with the 10% derate. With 10 ps of
 uncertainty and about 33 ps of clock-to-output at FF, 32 ps must be added. Five ``HB1xp67`` (about
@@ -1072,9 +1078,17 @@ Power
 The partition grid has M1 and M2 rails along the rows and vertical M5 straps (0.12 um wide at a pitch
 of 5.4 um), and its power pins are the M5 straps. The SRAMs' M4 supply pins connect to the M5 straps
 that cross them. The top has M8 and M9 straps over the whole die (1.7 um wide, a VDD and VSS pair every 5.4 um, so
-that each partition's M5 pins meet twice as many stacks as at the earlier 10.8 um pitch) and reaches the partitions' pins through M6 and M7 via stacks. In the north strip and the two columns
-the top has its own M1 and M2 rails and M5 straps (0.12 um at 5.4 um), which cross the counter
-regfiles' M4 supply pins and are stacked up to M8.
+that each partition's M5 pins meet twice as many stacks as at the earlier 10.8 um pitch) and
+reaches the partitions' pins through M6 and M7 via stacks. In the north strip and the two columns
+the top has its own M1 and M2 rails and M5 straps (0.12 um, a pair every 2.7 um), which cross the
+counter regfiles' M4 supply pins and are stacked up to M8.
+
+The sign-off's static analysis draws a hardened block's current from the middle of each of its
+supply pin shapes, and the M8 strap over the partitions' centre line (y 128.52 um) is VDD's. Each
+VSS pin of each partition therefore has an M7 bridge (0.6 um wide, on the side away from the VDD
+pin beside it) from the VSS strap below that line to the one above. V5 and V6 cuts join the bridge
+to the pin all the way between the two straps, and V7 arrays join it to both straps. The H-tree's
+leaves run in the next gap between the straps (``flow/mat_top/htree.tcl`` finds it).
 
 Static IR drop adds across the levels, so the 3% per rail is shared as 2.0% inside the partition and
 1.0% at the top (14 mV and 7 mV of the 0.7 V typical supply). The analysis assumes 2.5 mW for each

@@ -18,17 +18,17 @@ mat_stage,wire_length_um,431718
 mat_top,bench_cycles,4000
 mat_top,bench_headers,4000
 mat_top,bench_latency,26
-mat_top,cell_area_um2,3585.06
+mat_top,cell_area_um2,3626.05
 mat_top,core_area_um2,171955
 mat_top,die_area_um2,175748
 mat_top,excepted_endpoints,356
 mat_top,exceptions,18
-mat_top,hold_slack_ns,0.004756
+mat_top,hold_slack_ns,0.004346
 mat_top,max_delays_ns,10.889
 mat_top,period_ns,0.889
-mat_top,power_mw,337.895
-mat_top,setup_slack_ns,0.012541
+mat_top,power_mw,337.935
+mat_top,setup_slack_ns,0.003167
 mat_top,synth_cells,19753
 mat_top,throughput_ghps,1.12486
 mat_top,timed_endpoints,25910
-mat_top,wire_length_um,240977
+mat_top,wire_length_um,242932
