@@ -115,7 +115,8 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_2_route.stamp
 # stage (flow/mat_stage/eco.tcl) and routes in detail in another (flow/mat_stage/eco_route.tcl),
 # which ends with code 3 after a stop at a pin without access point and then runs again in a new
 # process (flow/scripts/eco.tcl).
-ECO_FILES := flow/mat_stage/eco.tcl flow/mat_stage/eco_route.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl \
+ECO_FILES := flow/mat_stage/eco.tcl flow/mat_stage/eco_route.tcl flow/scripts/eco.tcl flow/scripts/clock_trim.tcl \
+  flow/scripts/extract.tcl \
   $(MAT_STAGE_SDC) $(STAGE_FILES)
 ECO_ROUTE_RUNS := 6
 

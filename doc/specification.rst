@@ -745,7 +745,7 @@ buffers between LVT, RVT and SLVT to trim. The balancing adds about 130 cells an
 means to within about 21 ps of each other at SS. It also sets the partition's insertion at about
 420 ps at SS, twice the plan's 200 ps, because the latest branch (a gate with a 544-register subtree
 four levels deep) is left as it is. The SRAMs keep the arrival that the tree builder gave them, 20 to
-70 ps ahead of the registers, which adds hold margin at their inputs.
+70 ps ahead of the registers, which adds hold margin at their inputs, until the clock trim below.
 
 One ``BUFx24`` root buffer stands at the tap ahead of both trees. Hung on the port itself, the two
 trees parted at the H-tree's last buffer in the north strip, so flat timing counted the drop wire to
@@ -753,6 +753,33 @@ the tap late on one side of a path inside the partition and early on the other, 
 about 4 ps worse than the partition alone (3.7 ps short at FF in top-route-17, with 0.4 ps to spare
 alone). Behind the root buffer the trees part inside the partition, and the drop wire is common to
 both sides of every such path. The partition's ECO stage puts the buffer in on the routed database.
+
+Both levels balance their trees on wires estimated from placement, and both drift once routed. In
+stage-route-13 the partition's core clock pins spanned 269.9 to 394.9 ps after its clock port at SS:
+the level-two wires of the tree's south half came 71 to 74 ps long, so that the branches there that
+had four or five balance cells came last, and the SRAMs of lookups 3 and 0 came first. In
+top-route-19's flat timing the partition's span alone was 125 ps against the 100 ps of skew, the
+top's registers came 580.9 to 670.0 ps after the die's clock port at SS, and the insertion, 670.0 ps
+at the core reset synchronizer, was over its 600 ps. Each level therefore trims its tree on the
+extracted wires of its routed database, with marks at SS and, for the early arrival, at FF:
+
+- The partition, in each ECO round: a balance cell or a delay buffer of the tree comes out where a
+  clock pin behind it arrives after 375 ps at SS, or after 222 ps early at FF, and every pin behind
+  it would still arrive after 300 ps. An SRAM clock pin that arrives before 300 ps gets ``BUFx6f``
+  cells of its own beside the pin, one at a time. The 544-bit delay registers, whose only hold margin
+  is their clock to output, arrive at up to 373.6 ps and keep their balance cells. The marks count
+  from the partition's clock port: with a tap at about 213 ps, the partition's latest pin comes near
+  594 ps after the die's port.
+- The top, in its ECO before the repairs: the H-tree's branch buffers take the tap trim's
+  threshold voltages, every buffer of the register tree takes SLVT, and then, from the leaves up,
+  each buffer behind which a register arrives before 550 ps at SS, or before 290 ps early at FF,
+  takes the slowest flavour (RVT, LVT) that keeps every register behind it at or before 588 ps.
+  Leaves whose registers all still come early get up to three ``BUFx2`` cells at their inputs. The
+  flavour changes keep every wire, since the flavours of a cell share its footprint.
+
+The top's low marks sit high in the partitions' span because the two trees scale differently from
+SS to FF: the top's is mostly cells, while a third of the partitions' delay is the H-tree's wire, so a
+register of the top that arrives with a partition's at SS arrives about 40 ps before it at FF.
 
 Floorplan
 =========

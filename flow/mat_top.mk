@@ -132,7 +132,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 TOP_ECO_ROUTE_RUNS := 6
 
 $(TOP_DIR)/5_eco.stamp: $(TOP_DIR)/5_route.odb FORCE
-	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/mat_top/eco_route.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/mat_top/eco_route.tcl flow/mat_top/tap_trim.tcl flow/scripts/eco.tcl \
+	  flow/scripts/clock_trim.tcl $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp
 	$(call top_openroad,5_eco,flow/mat_top/eco.tcl)
@@ -162,7 +163,7 @@ $(TOP_DIR)/5_markers.odb: $(TOP_DIR)/5_markers.stamp
 # Tap trim: each H-tree branch buffer takes the threshold voltage that brings the four taps closest
 # together on the extracted parasitics, with no wire changed (flow/mat_top/taps.tcl)
 $(TOP_DIR)/5_taps.stamp: $(TOP_DIR)/5_markers.odb FORCE
-	$(call top_stamp,$< flow/mat_top/taps.tcl flow/scripts/extract.tcl $(TOP_ABSTRACT)/mat_stage_ss.lib $(TOP_ABSTRACT)/mat_stage_ff.lib $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+	$(call top_stamp,$< flow/mat_top/taps.tcl flow/mat_top/tap_trim.tcl flow/scripts/extract.tcl $(TOP_ABSTRACT)/mat_stage_ss.lib $(TOP_ABSTRACT)/mat_stage_ff.lib $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_taps.odb: $(TOP_DIR)/5_taps.stamp
 	@echo "mat_top: 5_markers_extract"

@@ -4,6 +4,7 @@ source flow/asap7.tcl
 source flow/mat_stage/config.tcl
 source flow/scripts/common.tcl
 source flow/scripts/eco.tcl
+source flow/scripts/clock_trim.tcl
 set_thread_count $::env(THREADS)
 set reports $build_dir/reports
 
@@ -136,6 +137,29 @@ proc buffer_far_inputs {block reach cell} {
   return $inserted
 }
 buffer_far_inputs $block 25.0 BUFx12f_ASAP7_75t_SL
+
+# Clock arrival trim on the extracted wires (flow/scripts/clock_trim.tcl). In stage-route-13 the core
+# clock pins of the partition alone spanned 269.9 ps (lookup 3's SRAM) to 394.9 ps (lookup 9's key
+# registers) at SS: the tree stage balanced its branches on estimated wires, and once routed the
+# level-two wires of the south half came 71 to 74 ps long, so that the branches there with four or
+# five balance cells came last, while lookup 3's and lookup 0's SRAMs came first at 269.9 and
+# 286.0 ps. In top-route-19's flat timing that span alone was 125 ps against the specification's
+# 100 ps of skew, and the latest register, behind a tap at 212.9 ps, came 613.4 ps after the clock
+# port against its 600 ps of insertion. At FF the latest pin was lookup 6's SRAM, whose clock comes
+# through long wires that the fast corner speeds less than cells: 442.7 ps in flat timing, 15 ps
+# after the latest register.
+# The high mark leaves the partition's latest pin near 375 + 213 + 6 = 594 ps in flat timing, and
+# stays above the 544-bit delay registers (373.6 ps at most), which take clock to output as their
+# only hold margin and so keep their balance cells. The early high mark takes the SRAMs' late
+# clocks at FF back to the registers' (their early arrivals at FF came up to 251.5 ps, the
+# registers' to 223 ps). The low mark keeps the partition's span at SS within 75 ps, which leaves
+# the top's registers room inside the skew limit.
+set clock_trim_high 375.0
+set clock_trim_low 300.0
+set clock_trim_high_early 222.0
+lassign [trim_clock $block core_clk {clock_balance_* delaybuf_*} {fakeram*} BUFx6f_ASAP7_75t_SL \
+  $clock_trim_high $clock_trim_low 4 $clock_trim_high_early] trimmed lifted
+puts "ECO: clock trim took out $trimmed delay cells and put $lifted beside macro clock pins"
 
 # Setup repair leaves buffers in place: its buffer removal crashed in the second round of stage-route-9
 # (a segmentation fault in the resizer's slew estimate after a removal, rsz::Resizer::stitchTrees).

@@ -5,6 +5,7 @@ source flow/mat_top/config.tcl
 source flow/scripts/common.tcl
 source flow/mat_top/clock.tcl
 source flow/scripts/eco.tcl
+source flow/scripts/clock_trim.tcl
 set_thread_count $::env(THREADS)
 
 # Split every net of the scan enable's distribution that has more than max_loads loads: its loads,
@@ -102,6 +103,44 @@ if {![grt::have_routes]} {
   error "5_route.odb holds no global routes"
 }
 global_route -start_incremental
+
+# Tap trim and register tree trim on the extracted wires, before the repairs, which then time the
+# tree as it will stay. Both only change threshold voltages: the flavours of a cell share one
+# footprint and one set of pins, so no wire changes, and both come before the ECO's snapshot, so
+# that their nets keep their routes.
+# The tap trim is the tap trim stage's (flow/mat_top/taps.tcl), which runs again on the final wires.
+# In the trial of the register tree trim on top-route-19's routed database, the ECO repaired setup
+# to +9.6 ps with the west taps as laid (LVT); the tap trim stage then gave the west branch RVT, the
+# west partitions' outputs came 19 ps later, and the final setup was -9.6 ps at the top's
+# registers.
+source flow/mat_top/tap_trim.tcl
+set taps {}
+foreach name [lsort -dictionary [macro_names $partition]] {
+  lappend taps [get_pins $name/core_clk]
+}
+trim_taps $block $taps {htree_branch_west htree_branch_east} {R L SL} $reports/5_eco_taps.rpt
+
+# Threshold voltage trim of the register tree (flow/scripts/clock_trim.tcl):
+# the tree's buffers take SLVT, then from the leaves up each buffer with a register behind it before
+# the low mark takes the slowest flavour that keeps every register behind it at or before the high
+# mark. The tree stage balances on estimated wires: in top-route-19's flat timing the top's
+# registers came 580.9 to 670.0 ps after the clock port at SS, against 547.5 to 613.4 ps for the
+# partitions' registers, which put skew and insertion over the specification's 100 ps and 600 ps.
+# Tried on top-route-19's final database, all-SLVT moved them to 508.0 to 588.4 ps at SS; the trim
+# with marks of 540 and 588 ps gave 541.1 to 588.4 ps at SS and 323.7 to 387.8 ps at FF in flat
+# timing. A register at a given arrival at SS comes earlier at FF on the top's tree, which is
+# mostly cells, than on the partitions', where the H-tree's wires carry a third of the delay, so the
+# low mark sits high in the partitions' span: their latest pin at FF, lookup 6's SRAM, came 442.7 ps
+# after the clock port in top-route-19.
+# In the first trial of the stage, with a low mark of 550 ps alone, the top's earliest register at FF
+# came 322.2 ps after the port in flat timing (its early arrival 284.1 ps), 120.4 ps before
+# lookup 6's SRAM in the partitions as they were then. The early low mark lifts such registers at
+# FF too.
+set clock_trim_low 550.0
+set clock_trim_high 588.0
+set clock_trim_low_early 290.0
+trim_clock_vt $block core_clk {clkbuf_* clock_* delaybuf_* port_leaf_delay*} {SL L R} $clock_trim_low \
+  $clock_trim_high $partition $clock_trim_low_early
 set snapshot [eco_snapshot $block]
 
 # Bring every leaf of the port register columns within port_leaf_tolerance of the columns' mean
@@ -163,6 +202,82 @@ dict for {leaf leaf_pins} $port_leaves {
 }
 puts [format "ECO: %d delay buffers on port register leaves more than %.1f ps before the mean of %d registers at %.1f ps" \
   $port_leaf_delays $port_leaf_tolerance [llength $port_pins] $port_mean]
+
+# Delay cells ahead of the leaves of a clock tree (with the arrivals of flow/scripts/clock_trim.tcl). A leaf is a buffer that drives registers; where
+# every register behind it comes before the low mark, or arrives early at FF before the early low
+# mark, it gets a delay cell at its input, one at a time and timed again after each, as long as no
+# register behind it passes the high mark. The cell drives the leaf buffer alone, so the clock's slew
+# at the registers stays as it was. Leaf buffers must match the name patterns and not be marked
+# dont_touch. Returns the number of cells put in.
+proc trim_clock_leaves {block clock name_patterns cell low high max_cells prefix {skip_masters {}} {low_early -1e9}} {
+  # The leaves: the drivers of the nets that reach the clock's registers
+  set leaves [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master in $skip_masters} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  set inserted 0
+  dict for {name pins} $leaves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set match 0
+    foreach pattern $name_patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    set before [tcl::mathfunc::max {*}[lmap pin $pins {trim_arrival $pin}]]
+    set location [lmap value [$inst getLocation] {to_um $value}]
+    set added {}
+    for {set step 0} {$step < $max_cells} {incr step} {
+      set late [tcl::mathfunc::max {*}[lmap pin $pins {trim_arrival $pin}]]
+      set early [tcl::mathfunc::min {*}[lmap pin $pins {trim_early_arrival $pin}]]
+      if {$late >= $low && $early >= $low_early} {
+        break
+      }
+      incr inserted
+      set cell_name ${prefix}$inserted
+      insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name/A]] -location $location \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+      set net [[$inst findITerm A] getNet]
+      $net setSigType CLOCK
+      set new [[$net getFirstOutput] getInst]
+      if {[tcl::mathfunc::max {*}[lmap pin $pins {trim_arrival $pin}]] > $high} {
+        trim_remove_buffer $block [$new getName]
+        incr inserted -1
+        break
+      }
+      lappend added [$new getName]
+    }
+    if {[llength $added] > 0} {
+      puts [format "Clock trim: leaf %s, %d registers from %.1f to %.1f ps at SS with %d cells" $name \
+        [llength $pins] $before [tcl::mathfunc::max {*}[lmap pin $pins {trim_arrival $pin}]] [llength $added]]
+    }
+  }
+  return $inserted
+}
+
+# Leaves of the register tree whose registers all still come before the low marks once the tree's
+# flavours are trimmed get delay cells at their inputs. In the trial on top-route-19's database the
+# flavour trim left the strip's leaves of u_packet_bank2 and the rule counters at 535.7 ps at SS,
+# their registers' early arrival at FF 282.8 ps, since the late reset synchronizer's leaf shares
+# every buffer above them; up to three BUFx2 cells a leaf took the top's earliest register to
+# 545.7 ps at SS and 288.4 ps early at FF on the parasitics of the nets that they left alone.
+set leaf_cells [trim_clock_leaves $block core_clk {clkbuf_* clock_* delaybuf_* port_leaf_delay*} \
+  BUFx2_ASAP7_75t_SL $clock_trim_low $clock_trim_high 3 clock_leaf_lift $partition $clock_trim_low_early]
+puts "ECO: $leaf_cells delay cells ahead of the register tree's early leaves"
 
 # Repair slew and capacitance first, with the scan enable free: under its case analysis the resizer
 # left the enable's nets alone, and the routed top's scan enable pins of u_byte_bank3's registers
