@@ -12,20 +12,25 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout (``make mat_stage-final mat_top-final``, then
 ``make flat-timing``). The views come from the runs listed in runs/. Both levels, as ``make`` builds
-them, end SIGNOFF PASS in a whole sign-off run (runs/, stage-route-13 and top-route-19), and flat
-timing across both levels meets setup and hold at SS and FF in both modes (setup +9.0 ps at SS on the
-vector from the ingress column into u_stage0's key registers, hold +2.8 ps at FF inside the
-partitions). Hold inside a partition read a few ps worse in flat timing than in the partition alone
+them, end SIGNOFF PASS in a whole sign-off run (runs/, stage-route-14 and top-route-20), and flat
+timing across both levels meets setup and hold at SS and FF in both modes (setup +15.8 ps at SS from
+u_stage1's match hit into the top's counters, hold +0.5 ps at SS into the egress column and +0.0 ps
+at FF between two of the top's counter registers), with clock skew 69.9 ps at SS and 86.5 ps at FF
+and insertion 590.5 ps at SS. Hold inside a partition read a few ps worse in flat timing than in the partition alone
 while the partition's trees hung on its clock port; each partition now has one root buffer at its
 tap, so the two sides of its paths part inside it. The H-tree's two branch buffers carry the
-threshold voltages that the tap trim stage chose for this routing (RVT west, LVT east): a top
-routed again runs that stage again and keeps what it chooses.
+threshold voltages that the tap trim chose for this routing (SLVT west, LVT east), and the buffers
+of the top's register tree the flavours that its clock trim chose (RVT 208, SLVT 125, LVT 4): a top
+routed again runs both again in its ECO and keeps what they choose. The partition's ECO takes delay
+cells out of its tree and puts cells beside early SRAM clock pins against fixed marks that count on
+the H-tree's tap arrival, about 210 ps at SS; a chip that feeds the partition's clock another way
+sets the marks again (``flow/mat_stage/eco.tcl``).
 
 The partition's Liberty views are written with 160 ps of slew at the clock pin, the slew that the
 top's H-tree delivers at each partition's tap (146 ps to 159 ps in flat timing of top-route-12). On
 stage-route-12's views, before the root buffer, the slew moved every interface arc: at FF, the hold
 of ``vec_in_data[315]`` was 156.7 ps with it and 142.7 ps with an ideal edge. It now reaches the
-root buffer alone; its effect on stage-route-13's views has not been measured. A top whose tree
+root buffer alone; its effect on stage-route-14's views has not been measured. A top whose tree
 delivers another slew writes the views again with its own figure (``partition_clock_slew`` in
 ``flow/mat_top/config.tcl``).
 
@@ -34,8 +39,8 @@ own late derate of 1.05 in it. Read them with an early cell-delay derate of 0.90
 the top's constraints do (``constraints/mat_top.func.sdc``): without it, a hold check behind a
 partition output reads the data about 35 ps late at SS (402 ps to 410 ps in the SS view to
 ``vec_out_data[348]``, 366.7 ps on the early path in flat timing of top-route-15), and the egress
-registers missed hold by 19.9 ps in flat timing. With it, flat hold at SS was +2.7 ps in top-route-17
-and is +9.5 ps in top-route-19.
+registers missed hold by 19.9 ps in flat timing. With it, flat hold at SS was +2.7 ps in top-route-17,
++9.5 ps in top-route-19 and is +0.5 ps in top-route-20.
 The late arc keeps the top's own 1.05 on top of the view's, which leaves setup through those outputs
 pessimistic by about 5%.
 
@@ -168,5 +173,5 @@ The partition's power pins are its vertical M5 straps. The top's power pins are 
 and the top reaches the partitions' M5 pins through via stacks, with an M7 bridge beside each VSS pin
 across the partitions' centre line. The block's static IR drop, shared between the partition and the
 top, is analysed with each rail fed at the top's pins, so the chip's own drop up to those pins comes
-on top of it: 0.87% inside the partition (stage-route-13) and 0.77% at the top (top-route-19). ``mat_top`` uses every layer from M1 to M9, so no chip wiring
+on top of it: 0.75% inside the partition (stage-route-14) and 0.81% at the top (top-route-20). ``mat_top`` uses every layer from M1 to M9, so no chip wiring
 crosses it.
