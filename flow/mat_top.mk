@@ -160,10 +160,11 @@ $(TOP_DIR)/5_markers.odb: $(TOP_DIR)/5_markers.stamp
 	$(call top_openroad,5_markers,flow/mat_top/markers.tcl)
 	@cat $(TOP_DIR)/reports/5_markers.rpt
 
-# Tap trim: each H-tree branch buffer takes the threshold voltage that brings the four taps closest
-# together on the extracted parasitics, with no wire changed (flow/mat_top/taps.tcl)
+# Tap and hold trims: each H-tree branch buffer takes the threshold voltage that brings the four taps
+# closest together on the extracted parasitics, and registers that launch short hold paths take
+# slower flavours, with no wire changed (flow/mat_top/taps.tcl)
 $(TOP_DIR)/5_taps.stamp: $(TOP_DIR)/5_markers.odb FORCE
-	$(call top_stamp,$< flow/mat_top/taps.tcl flow/mat_top/tap_trim.tcl flow/scripts/extract.tcl $(TOP_ABSTRACT)/mat_stage_ss.lib $(TOP_ABSTRACT)/mat_stage_ff.lib $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+	$(call top_stamp,$< flow/mat_top/taps.tcl flow/mat_top/tap_trim.tcl flow/scripts/hold_trim.tcl flow/scripts/extract.tcl $(TOP_ABSTRACT)/mat_stage_ss.lib $(TOP_ABSTRACT)/mat_stage_ff.lib $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_taps.odb: $(TOP_DIR)/5_taps.stamp
 	@echo "mat_top: 5_markers_extract"

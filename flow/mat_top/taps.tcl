@@ -1,4 +1,4 @@
-# mat_top tap trim on the routed database
+# mat_top tap and hold trims on the routed database
 
 source flow/asap7.tcl
 source flow/mat_top/config.tcl
@@ -41,5 +41,17 @@ if {[llength $taps] != 4} {
 
 source flow/mat_top/tap_trim.tcl
 trim_taps $block $taps $branch_buffers $flavours $reports/5_taps.rpt
+
+# Trim hold by the launching registers' flavours, on the same parasitics and with no wire changed.
+# The ECO's repair leaves its hold margin, but its detailed route moves clock wires as well, and in
+# top-route-20 the top signed off with 0.0 ps of hold at FF, and 26 scan paths had less than 5 ps.
+source flow/scripts/hold_trim.tcl
+set hold_trim_mark 6.0
+set hold_trim_setup_floor 10.0
+set hold_swaps [trim_hold_launchers {SL L R} $hold_trim_mark $hold_trim_setup_floor 400]
+set channel [open $reports/5_taps.rpt a]
+puts $channel [format "Hold trim: %d registers slower, hold WNS %.2f ps, setup WNS %.2f ps" $hold_swaps \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+close $channel
 
 write_db $build_dir/5_taps.odb
