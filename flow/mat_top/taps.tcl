@@ -49,9 +49,15 @@ source flow/scripts/hold_trim.tcl
 set hold_trim_mark 6.0
 set hold_trim_setup_floor 10.0
 set hold_swaps [trim_hold_launchers {SL L R} $hold_trim_mark $hold_trim_setup_floor 400]
+
+# Trim hold behind the partitions by the capture leaves' flavours. The mark is higher, since the
+# partition's views read the hold of their outputs about 5.4 ps later than flat timing does (the
+# egress column of top-route-21). The registers' own outputs keep at least 3 ps, as the scan paths
+# between the egress registers cross leaves.
+set leaf_swaps [trim_hold_capture_leaves {SL L R} $partition 12.0 $hold_trim_setup_floor 3.0 100]
 set channel [open $reports/5_taps.rpt a]
-puts $channel [format "Hold trim: %d registers slower, hold WNS %.2f ps, setup WNS %.2f ps" $hold_swaps \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $channel [format "Hold trim: %d registers slower, %d capture leaves faster, hold WNS %.2f ps, setup WNS %.2f ps" \
+  $hold_swaps $leaf_swaps [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 close $channel
 
 write_db $build_dir/5_taps.odb
