@@ -32,8 +32,8 @@ First review
        the word, and read data is X after a cycle without a read and on a read that meets a write.
      - ``+test=match`` (a word rewritten to clear bits, checked against the reference model), and
        gate-level runs from random starts
-     - RTL: pass. Gate level: pass (gatesim of the sign-off runs of stage-route-14 and
-       top-route-20).
+     - RTL: pass. Gate level: pass (gatesim of the sign-off runs of stage-route-15 and
+       top-route-22).
    * - O2
      - Header H1 hits rule 3 and a bubble follows. The gated key and bitmap registers still hold H1,
        so the match register reports the hit again and the top counts H1 twice.
@@ -57,7 +57,7 @@ First review
      - The core side's result register is a second qualified crossing, loaded before the acknowledge
        rises and held until the request falls.
      - ``+test=counters`` (counter reads in mid-traffic), and the crossings check of sign-off
-     - RTL: pass. Crossings check: pass (stage-route-14, top-route-20).
+     - RTL: pass. Crossings check: pass (stage-route-15, top-route-22).
    * - O5
      - Two hits on one rule three cycles apart. The second read is captured in the cycle in which the
        first sum is written, and once its data is registered no register in flight holds that sum.
@@ -120,8 +120,10 @@ First review
        budgeted for the unshared case, with its hold delay inside the partition.
      - The flat timing run (hold at all five vector boundaries at SS and FF), and port skew in the
        sign-off timing check
-     - Port skew passes. Flat hold passes at all five boundaries at SS and FF, 0.5 ps at least
-       (u_stage3 to the egress column at SS; 2.7 ps from the ingress column at FF) (top-route-20).
+     - Port skew passes. Flat hold passes at all five boundaries at SS and FF, 1.2 ps at least
+       (from the ingress column at FF; 9.0 ps from u_stage3 to the egress column at SS)
+       (top-route-22). In top-route-21, before the capture leaf trim, the egress column missed by
+       2.2 ps at SS.
    * - B2
      - The root and branch buffers of the H-tree stood in the 10 um channels, where no tap rows fit
        beside the partitions, and no cell can stand over a partition.
@@ -130,10 +132,10 @@ First review
        channels, and the channels are placement blockages.
      - The H-tree run (legal placement, tap spread within 15 ps at SS and FF, skew and insertion
        measured by the project's own script)
-     - Placement passes. The tap spread is 2.8 ps at SS and 4.0 ps at FF after the tap trim
-       (top-route-20); as routed it was 17.3 ps at SS (top-route-18). Skew passes with 69.9 ps at
-       SS and 86.5 ps at FF, and insertion with 590.5 ps at SS, after the clock trims of both levels
-       (top-route-20); they missed with 183.6 ps and 670.0 ps at SS before them (top-route-19).
+     - Placement passes. The tap spread is 4.5 ps at SS and 4.2 ps at FF after the tap trim
+       (top-route-22); as routed it was 17.3 ps at SS in top-route-18. Skew passes with 79.7 ps at
+       SS and 79.2 ps at FF, and insertion with 591.2 ps at SS, after the clock trims of both levels
+       (top-route-22); they missed with 183.6 ps and 670.0 ps at SS before them (top-route-19).
    * - B3
      - The top had only M8 and M9 straps and via stacks onto the partitions, so the counter regfiles'
        M4 supply pins and the top's own cells were left unconnected.
@@ -141,7 +143,7 @@ First review
      - The north strip and the columns get M1 rails, M2 straps and M5 straps, stacked up to M8 and
        crossing the regfiles.
      - The grid and IR checks of the top's sign-off run
-     - Pass: 0.70% on VDD and 0.81% on VSS (top-route-20).
+     - Pass: 0.70% on VDD and 0.75% on VSS (top-route-22).
 
 Second review
 =============
@@ -167,7 +169,7 @@ The plan as fixed was reviewed again in the same way and three more faults were 
        supply pins. The sign-off command does this for a hardened block by default, and the top's
        configuration does not override it.
      - The ir check of the top's sign-off run
-     - Pass with each partition at its run's 66.39 mW (top-route-20).
+     - Pass with each partition at its run's 66.40 mW (top-route-22).
    * - R2
      - A mask write is pending when ``core_rst_n`` pulses. The reset sets the mask to 0, the core side
        leaves reset, finds the request still high and executes the write, which re-enables rules that
@@ -271,11 +273,12 @@ Earlier findings
        the hold miss to the partition's timing views, which give each output one clock-to-output,
        and not to the lookup count.
      - As in the first review
-     - Port skew passes (top-route-20). Flat hold, which missed by 19.9 ps at SS behind
+     - Port skew passes (top-route-22). Flat hold, which missed by 19.9 ps at SS behind
        ``u_stage3`` in top-route-15, passes at every boundary, and inside the partitions, where it
        missed by 3.7 ps at FF in top-route-17, since each partition's trees hang on a root buffer
-       of their own (top-route-19, top-route-20; +0.5 ps at SS and +0.0 ps at FF at worst in
-       top-route-20).
+       of their own (top-route-19 on). It missed again by 2.2 ps at SS behind ``u_stage3`` in
+       top-route-21, and passes in top-route-22 with the capture leaf trim (+7.3 ps at SS and
+       +1.2 ps at FF at worst).
    * - B2
      - The die is 585.36 um wide with the clock port at x = 292.68 um. The centres of the first and
        third channels lie 141.26 um either side of it and the partition centres a further 70.63 um
@@ -284,9 +287,9 @@ Earlier findings
      - Serious
      - Unchanged
      - As in the first review
-     - Tap spread 2.8 ps at SS and 4.0 ps at FF (top-route-20), with the branch buffers trimmed
-       against the router's uneven coupling on the trunk. Skew (69.9 ps at SS, 86.5 ps at FF) and
-       insertion (590.5 ps at SS) pass after the clock trims (top-route-20).
+     - Tap spread 4.5 ps at SS and 4.2 ps at FF (top-route-22), with the branch buffers trimmed
+       against the router's uneven coupling on the trunk. Skew (79.7 ps at SS, 79.2 ps at FF) and
+       insertion (591.2 ps at SS) pass after the clock trims (top-route-22).
    * - B3
      - The top's grid and its static drop were read from top-route-15. Ten lookups add 5 mW of assumed
        SRAM power to each partition (26.5 mW against 21.5 mW at eight, the specification, section
@@ -295,7 +298,7 @@ Earlier findings
      - The fix is unchanged. The extra SRAM power adds to the drop at the partitions (see R1).
      - As in the first review
      - Grid passes. The drop, 1.33% on VSS in top-route-15, is 0.70% on VDD and 0.77% on VSS
-       (top-route-19), and 0.70% and 0.81% (top-route-20), with the bridges at the partitions' VSS
+       (top-route-19), and 0.70% on VDD and 0.75% on VSS (top-route-22), with the bridges at the partitions' VSS
        pins.
    * - R1
      - The top's drop counts each partition at its run's 66.45 mW, which includes the ten lookup
@@ -306,7 +309,7 @@ Earlier findings
      - The fix (counting the partitions) is unchanged and in place. Ten lookups make the failing
        figure larger, by an amount that no run has measured.
      - The ir check of the top's sign-off
-     - Pass, VSS 0.81% (top-route-20), 0.77% (top-route-19), 0.75% at ``u_stage0`` in top-route-17, 1.33% in top-route-15
+     - Pass, VSS 0.75% (top-route-22), 0.81% (top-route-20), 0.77% (top-route-19), 0.75% at ``u_stage0`` in top-route-17, 1.33% in top-route-15
        before the bridges.
    * - R2, R3
      - The core reset's cancel of a pending command and the host rule involve no lookup count.
@@ -345,10 +348,10 @@ New findings
        about 700 ps (stage-place-2, +140 ps at placement). A later change that adds delay at the
        vector's entry or in the north-east channel will show first on this path.
      - The slack check of the partition's sign-off, and flat timing
-     - Slack passes with +8.11 ps (stage-route-13); in stage-route-14 this path has +20.2 ps and
-       the partition's worst setup, +2.36 ps, is at an output. In flat timing this path was the
-       worst setup path, +9.0 ps at SS from the ingress column (top-route-19); in top-route-20 the
-       worst is +15.8 ps, from u_stage1's match hit into the top's counters. The earlier flat setup misses, at
+     - Slack passes with +8.11 ps (stage-route-13); in stage-route-15 the partition's worst setup
+       away from its outputs is +12.35 ps, from a vector input into a lookup key register, and its
+       worst, +8.81 ps, is at an output. In flat timing this path was the worst setup path, +9.0 ps
+       at SS from the ingress column (top-route-19); in top-route-22 the worst is +9.6 ps at SS. The earlier flat setup misses, at
        u_stage3's mask clock gate enable, are gone with the buffer at the reset pin. The specification, section Setup at SS, now names this path below the plan's table.
    * - R5
      - The specification, section Sizing, sets ``LOOKUPS`` to 10 because the synthesized partition
@@ -424,4 +427,4 @@ leaves a read result from before the reset held, and a ring reset that ends befo
 seen the request fall lets the core side run the old command afterwards, where its acknowledge could
 complete a later command (the case of L1). The minimum lengths in the specification, section Resets,
 cover two synchronizer delays of the other side. ``+test=reset_min`` and ``+test=core_reset`` apply
-these cases, and both pass in the top's sign-off bench (top-route-19, top-route-20).
+these cases, and both pass in the top's sign-off bench (top-route-19 to top-route-22).

@@ -11,27 +11,30 @@ Hand-off views
 ==============
 
 The Makefile builds every view from a clean checkout (``make mat_stage-final mat_top-final``, then
-``make flat-timing``). The views come from the runs listed in runs/. Both levels, as ``make`` builds
-them, end SIGNOFF PASS in a whole sign-off run (runs/, stage-route-14 and top-route-20), and flat
-timing across both levels meets setup and hold at SS and FF in both modes (setup +15.8 ps at SS from
-u_stage1's match hit into the top's counters, hold +0.5 ps at SS into the egress column and +0.0 ps
-at FF between two of the top's counter registers), with clock skew 69.9 ps at SS and 86.5 ps at FF
-and insertion 590.5 ps at SS. Hold inside a partition read a few ps worse in flat timing than in the partition alone
-while the partition's trees hung on its clock port; each partition now has one root buffer at its
-tap, so the two sides of its paths part inside it. The H-tree's two branch buffers carry the
-threshold voltages that the tap trim chose for this routing (SLVT west, LVT east), and the buffers
-of the top's register tree the flavours that its clock trim chose (RVT 208, SLVT 125, LVT 4): a top
-routed again runs both again in its ECO and keeps what they choose. The partition's ECO takes delay
-cells out of its tree and puts cells beside early SRAM clock pins against fixed marks that count on
-the H-tree's tap arrival, about 210 ps at SS; a chip that feeds the partition's clock another way
-sets the marks again (``flow/mat_stage/eco.tcl``).
+``make flat-timing``). The views come from the runs listed in runs/. The partition of stage-route-15
+and the top of top-route-22 each end SIGNOFF PASS in a whole sign-off run, and flat timing across
+both levels meets setup and hold at SS and FF in both modes (setup +9.6 ps at SS, hold +7.3 ps at
+SS into the egress column and +1.2 ps at FF from the ingress column into u_stage0), with clock skew
+79.7 ps at SS and 79.2 ps at FF and insertion 591.2 ps at SS. The layout is not the same from one
+build to the next: the partition's clock tree stage gave a slightly different placement on identical
+inputs (stage-route-15), so a chip that builds the views again gets other margins and reads them
+again. The H-tree's two branch buffers carry the threshold voltages that the tap trim chose for this
+routing (SLVT west and east), and the buffers of the top's register tree the flavours that its clock
+trim chose (RVT 195, SLVT 138, LVT 5). After its ECO the top gives slower flavours to 13 registers
+that launch short hold paths and faster ones to 25 clock leaves of the egress column. A top routed
+again runs every trim again and keeps what they choose. The partition's ECO takes delay cells out of
+its tree and puts cells beside early SRAM clock pins against fixed marks that count on the H-tree's
+tap arrival, about 210 ps at SS; a chip that feeds the partition's clock another way sets the marks
+again (``flow/mat_stage/eco.tcl``).
 
 The partition's Liberty views are written with 160 ps of slew at the clock pin, the slew that the
 top's H-tree delivers at each partition's tap (146 ps to 159 ps in flat timing of top-route-12). On
 stage-route-12's views, before the root buffer, the slew moved every interface arc: at FF, the hold
 of ``vec_in_data[315]`` was 156.7 ps with it and 142.7 ps with an ideal edge. It now reaches the
-root buffer alone; its effect on stage-route-14's views has not been measured. A top whose tree
-delivers another slew writes the views again with its own figure (``partition_clock_slew`` in
+root buffer alone. In top-route-21 the H-tree delivered 128.6 ps at u_stage3's pin at SS, and the
+views gave the hold of the partition's outputs about 5.4 ps later than flat timing did, which the
+top's capture leaf trim now covers with a mark of 12 ps. A top whose tree delivers another slew
+writes the views again with its own figure (``partition_clock_slew`` in
 ``flow/mat_top/config.tcl``).
 
 The views give each output one clock-to-output arc, written from the late path with the partition's
@@ -40,7 +43,8 @@ the top's constraints do (``constraints/mat_top.func.sdc``): without it, a hold 
 partition output reads the data about 35 ps late at SS (402 ps to 410 ps in the SS view to
 ``vec_out_data[348]``, 366.7 ps on the early path in flat timing of top-route-15), and the egress
 registers missed hold by 19.9 ps in flat timing. With it, flat hold at SS was +2.7 ps in top-route-17,
-+9.5 ps in top-route-19 and is +0.5 ps in top-route-20.
++9.5 ps in top-route-19, +0.5 ps in top-route-20 and -2.2 ps in top-route-21, and is +7.3 ps in
+top-route-22 with the capture leaf trim.
 The late arc keeps the top's own 1.05 on top of the view's, which leaves setup through those outputs
 pessimistic by about 5%.
 
@@ -173,5 +177,5 @@ The partition's power pins are its vertical M5 straps. The top's power pins are 
 and the top reaches the partitions' M5 pins through via stacks, with an M7 bridge beside each VSS pin
 across the partitions' centre line. The block's static IR drop, shared between the partition and the
 top, is analysed with each rail fed at the top's pins, so the chip's own drop up to those pins comes
-on top of it: 0.75% inside the partition (stage-route-14) and 0.81% at the top (top-route-20). ``mat_top`` uses every layer from M1 to M9, so no chip wiring
+on top of it: 0.74% inside the partition (stage-route-15) and 0.75% at the top (top-route-22). ``mat_top`` uses every layer from M1 to M9, so no chip wiring
 crosses it.

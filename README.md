@@ -16,78 +16,77 @@ notes in `doc/integration.rst`. Runs are recorded in `runs/runs.rst`.
 
 ## Status
 
-Both levels pass the sign-off command: the partition and the top each end **SIGNOFF PASS** in a whole
-`signoff` run (stage-route-14, top-route-20). Flat timing across both levels, which the command does
-not measure, meets setup and hold at SS and FF in both modes, and every target that the project's
-own checks measure is met: clock skew 69.9 ps at SS and 86.5 ps at FF against 100 ps, insertion
-delay 590.5 ps at SS against 600 ps, tap spread 2.8 ps at SS and 4.0 ps at FF against 15 ps.
-`signoff/pending` lists none of them any more.
+## Status
 
-Clock trims on the routed databases, new with commit `e000966`, closed the skew and insertion.
-In the previous build (stage-route-13, top-route-19) the partition's own clock pins spanned 125.0 ps
-at SS, its SRAM clocks first and the branches behind the long level-two wires of its tree's south
-half last, and the top's registers came up to 670.0 ps after the clock port. Each ECO round of the
-partition now takes balance cells out of late branches and puts cells beside early SRAM clock pins
-(`flow/scripts/clock_trim.tcl`); the top's ECO first gives the H-tree's branch buffers their tap
-trim flavours, then gives every buffer of its register tree SLVT and raises, from the leaves up, the
-flavour of each buffer with early registers behind it, and puts delay cells ahead of leaves that
-stay early. The specification's section on clocks gives the marks and their reasons.
+Both levels pass the sign-off command, and flat timing and every target that the project's own
+checks measure are met on the same builds. The partition, stage-route-15, is the one that
+`make signoff` built from a clean checkout, and ends **SIGNOFF PASS**. The top, top-route-22, ends
+**SIGNOFF PASS** on its views, with the flow of commit `dda18fb`. Flat timing meets setup and hold at
+SS and FF in both modes, with clock skew 79.7 ps at SS and 79.2 ps at FF against 100 ps, insertion
+delay 591.2 ps at SS against 600 ps and a tap spread of 4.5 ps against 15 ps. `signoff/pending` lists
+nothing.
 
-The partition: stage-route-14 is the partition that `make` builds from a clean checkout (synthesis to
-detailed route with the flow of commit `0ca4623`, whose scripts up to the detailed route are the
-same as this commit's; the ECO rounds, the slew trim and the final stage with this commit's). Its
-whole `signoff` run (`--record`) ends SIGNOFF PASS with 27 checks passed: setup +2.36 ps at SS (at
-an output; +20.2 ps between registers) and hold +1.00 ps at FF in both modes, no pin over the 320 ps
-slew limit, no router marker, drc and lvs clean, 66.39 mW and 0.75% static drop. Alone, its core
-clock pins span 306.8 to 373.6 ps at SS and 205.7 to 255.0 ps at FF.
+The design is not yet signed off by one whole run, though. The build from a clean checkout
+(stage-route-15 by `make signoff` at commit `51c68c3`, whose build folder then served a clean
+checkout of commit `82dde1d`, where `make signoff` built top-route-21) passed the command at both
+levels and the netlist simulations, but missed flat hold at SS by 2.2 ps at the egress column, so it
+ended "signoff: some checks failed". The partition's SS view gives the hold of
+its outputs about 5.4 ps later than flat timing does. Commit `dda18fb` added a trim that gives the
+egress column's clock leaves a faster flavour, and top-route-22 is `make` run again from the tap
+trim stage on top-route-21's database, with its own whole sign-off, flat timing, own checks and
+netlist simulations. A new run from a clean checkout builds a new layout, since the clock tree
+stage's detailed placement gave a slightly different result on identical inputs (stage-route-15).
 
-The top: top-route-20 is the top that `make` builds with this commit on stage-route-14's views.
-Its whole `signoff` run (`--record`) ends SIGNOFF PASS with 29 checks passed: setup +13.25 ps at SS
-(u_stage1's match hit into u_packet_bank1) and hold +0.001 ps at FF (a scan input among the top's
-counter registers), both modes, on the partition's views; static drop 0.70% on VDD and 0.81% on
-VSS; port skew 11.9 ps at SS; clock slew 43.4 ps at TT; drc, lvs, routing, power (337.91 mW) and
-levels, which reads the partition's SIGNOFF PASS. Its ECO gave the H-tree's west branch SLVT and its
-east branch LVT (tap spread 4.0 ps), and its register tree's buffers RVT (208), SLVT (125) and LVT
-(4), with three delay cells ahead of early leaves.
+The partition: stage-route-15 was built by `make signoff` from a clean checkout of commit `51c68c3`,
+whose partition flow is that of this commit. Its whole `signoff` run (`--record`) ends SIGNOFF PASS:
+setup +8.81 ps at SS (at an output; +12.35 ps elsewhere, from a vector input), hold +3.02 ps at FF, both modes, no
+pin over the 320 ps slew limit, no router marker, drc and lvs clean, 66.40 mW and 0.74% static drop.
 
-Flat timing: the worst setup is +15.8 ps at SS (u_stage1's match hit into u_packet_bank1), the worst
-hold +0.5 ps at SS (u_stage3's vector out into the egress column) and +0.0 ps at FF (between two of
-the top's rule counters). The hold margins are thinner than before the trims (+9.5 ps at SS and
-+2.8 ps at FF in top-route-19); both paths were read, their cause not analysed further.
+The top: top-route-22 carries, after its ECO, two hold trims that change only threshold voltages
+(`flow/scripts/hold_trim.tcl`). Registers that launch hold paths under 6 ps take a slower flavour,
+since the ECO's detailed route moves clock wires and took up to 9.6 ps of the repair's margin in
+top-route-20, and the clock leaves of registers that a partition feeds with less than 12 ps take a
+faster one. Its whole `signoff` run (`--record`) ends SIGNOFF PASS with 29 checks passed: setup +7.06 ps at SS
+(u_stage1's match hit into u_packet_bank1), hold +6.04 ps at FF and +7.34 ps at SS,
+both modes, on the partition's views; static drop 0.70% on VDD and 0.75% on VSS; port skew 15.6 ps at SS; drc,
+lvs, routing, power and levels, which reads the partition's SIGNOFF PASS.
 
-<img src="runs/pictures/mat_top_route_20.png" alt="mat_top routed, top-route-20" width="480">
+Flat timing: the worst setup is +9.6 ps at SS (u_stage1's match hit into u_packet_bank1), the worst hold +7.3 ps at SS (the egress column) and
++1.2 ps at FF (the ingress column into u_stage0's key registers).
+
+<img src="runs/pictures/mat_top_route_22.png" alt="mat_top routed, top-route-22" width="480">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.124 G headers/s | 1.125 G headers/s (4,000 headers in 4,000 cycles) | bench `+test=workload` |
 | Latency, port to port | at most 27 cycles, identical | 26 cycles for every header | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 (RTL of commit `301427a`) | `signoff run`, mutants; stage-route-14, top-route-20 |
-| Partition routing | no router marker | 0 markers; drc and lvs pass (sign-off) | stage-route-14 |
-| Partition setup and hold (SS, FF, 5% OCV) | no negative slack | setup +2.36 ps at SS, hold +1.00 ps at FF, both modes (sign-off, slack) | stage-route-14 |
-| Partition slew | 320 ps | PASS (sign-off, electrical): 319.3 ps at worst, after the slew trim stage | stage-route-14 |
-| Partition clocks, power, IR | sign-off's clocks; 2.0% static drop | PASS (sign-off): port skew 24.6 ps, 66.39 mW, 0.75% (5.27 mV) | stage-route-14 |
-| Top setup (SS, extracted) | no negative slack | +13.25 ps, both modes (sign-off, slack) | top-route-20 |
-| Top hold | no negative slack | +0.001 ps at FF, +6.34 ps at SS (sign-off, slack) | top-route-20 |
-| Top slew | 320 ps | PASS (sign-off, electrical) | top-route-20 |
-| Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS: port skew 11.9 ps at SS, clock slew 43.4 ps at TT (sign-off, clocks) | top-route-20 |
-| Top routing | no router marker | PASS (sign-off, routing): 0 markers after the ECO | top-route-20 |
-| Top DRC and LVS | no violation | PASS (sign-off, drc and lvs) | top-route-20 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.75%; top VDD 0.70% (4.91 mV at u_stage2), VSS 0.81% (5.65 mV at a ring clock buffer in the strip) (sign-off ir) | stage-route-14, top-route-20 |
-| Flat timing (both levels, 5% OCV) | no negative slack | setup +15.8 ps at SS; hold +0.5 ps at SS, +0.0 ps at FF; both modes (`make flat-timing`, `check_flat_slack`) | top-route-20 |
-| Tap spread at SS and FF | 15 ps | 2.8 ps at SS, 4.0 ps at FF (`check_tap_spread`); 17.3 ps at SS before the tap trim (top-route-18) | top-route-20 |
-| Clock skew | 100 ps | 69.9 ps at SS, 86.5 ps at FF (`check_clock_skew`); 183.6 ps and 107.6 ps before the clock trims (top-route-19) | top-route-20 |
-| Insertion delay | 600 ps | 590.5 ps at SS (u_stage2's u_bitmap_delay registers), 417.1 ps at FF (`check_insertion_delay`); 670.0 ps at SS before the clock trims (top-route-19) | top-route-20 |
-| Hold buffers | under 10% of cell area | partition 6.18%, top 8.56% (`check_hold_buffers`) | stage-route-14, top-route-20 |
-| SLVT share | at most 35% of cells | partition 19.32%, top 8.69% (`check_slvt`) | stage-route-14, top-route-20 |
-| Partition utilization | 54% | 54.2% at floorplan, 58.29% routed (`check_partition_outline`: 53% to 60%) | stage-route-14 |
-| Cells | about 24,000 a partition, 13,000 top, 110,000 in all | 25,937 a partition and 24,952 top (as `check_slvt` counts them) | stage-route-14, top-route-20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; partition 30 of 30, 19 of 20 (RTL of commit `301427a`) | `signoff run`, mutants; stage-route-15, top-route-22 |
+| Partition routing | no router marker | 0 markers; drc and lvs pass (sign-off) | stage-route-15 |
+| Partition setup and hold (SS, FF, 5% OCV) | no negative slack | setup +8.81 ps at SS, hold +3.02 ps at FF, both modes (sign-off, slack) | stage-route-15 |
+| Partition slew | 320 ps | PASS (sign-off, electrical): 317.3 ps at worst | stage-route-15 |
+| Partition clocks, power, IR | sign-off's clocks; 2.0% static drop | PASS (sign-off): port skew 22.4 ps, 66.40 mW, 0.74% (5.21 mV) | stage-route-15 |
+| Top setup (SS, extracted) | no negative slack | +7.06 ps, both modes (sign-off, slack) | top-route-22 |
+| Top hold | no negative slack | +6.04 ps at FF, +7.34 ps at SS (sign-off, slack) | top-route-22 |
+| Top slew | 320 ps | PASS (sign-off, electrical) | top-route-22 |
+| Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS: port skew 15.6 ps at SS, clock slew 44.1 ps at TT (sign-off, clocks) | top-route-22 |
+| Top routing | no router marker | PASS (sign-off, routing): 0 markers after the ECO | top-route-22 |
+| Top DRC and LVS | no violation | PASS (sign-off, drc and lvs) | top-route-22 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.74%; top VDD 0.70% (4.91 mV at u_stage2), VSS 0.75% (5.23 mV at u_stage0) (sign-off ir) | stage-route-15, top-route-22 |
+| Flat timing (both levels, 5% OCV) | no negative slack | setup +9.6 ps at SS; hold +7.3 ps at SS, +1.2 ps at FF; both modes (`make flat-timing`, `check_flat_slack`); hold -2.2 ps at SS in top-route-21 | top-route-22 |
+| Tap spread at SS and FF | 15 ps | 4.5 ps at SS, 4.2 ps at FF (`check_tap_spread`) | top-route-22 |
+| Clock skew | 100 ps | 79.7 ps at SS, 79.2 ps at FF (`check_clock_skew`) | top-route-22 |
+| Insertion delay | 600 ps | 591.2 ps at SS (u_byte_bank0's address_clear register), 413.1 ps at FF (`check_insertion_delay`) | top-route-22 |
+| Hold buffers | under 10% of cell area | partition 6.16%, top 8.39% (`check_hold_buffers`) | stage-route-15, top-route-22 |
+| SLVT share | at most 35% of cells | partition 19.02%, top 8.78% (`check_slvt`) | stage-route-15, top-route-22 |
+| Partition utilization | 54% | 54.2% at floorplan, 58.29% routed (`check_partition_outline`: 53% to 60%) | stage-route-15 |
+| Cells | about 24,000 a partition, 13,000 top, 110,000 in all | 25,939 a partition and 24,879 top (as `check_slvt` counts them) | stage-route-15, top-route-22 |
 | SRAMs | 44 at the planned eight lookups | 52 at `LOOKUPS` = 10 | first-synthesis |
 
-Figures come from the runs named in `runs/runs.rst`: the partition's from stage-route-14 and its
-whole sign-off run `signoff run signoff/mat_stage.toml --record -j 6`; the top's from top-route-20,
-built by `make` with the flow of commit `e000966` on stage-route-14's views, its whole sign-off run
-(`signoff run signoff/mat_top.toml --record -j 10`), flat timing (`make flat-timing`), the own checks
+Figures come from the runs named in `runs/runs.rst`: the partition's from stage-route-15 and its
+sign-off run `signoff run signoff/mat_stage.toml --record -j 5`; the top's from top-route-22, built by
+`make` with the flow of commit `dda18fb` on stage-route-15's views, its whole sign-off run
+(`signoff run signoff/mat_top.toml --record -j 12`), flat timing (`make flat-timing`), the own checks
 (`make signoff-checks`) and `make scan-sim four-state` on both final netlists. Flow reports are the
 flow's own, at SS with 5% OCV and the specification's uncertainty; `signoff` is version 1.6d. The
 bench, coverage and mutant figures are from `signoff` on the RTL of commit `301427a`, which is
@@ -105,30 +104,41 @@ from synthesis to GDS at both levels, with scan flops swapped in and chains stit
 the H-tree laid by `flow/mat_top/htree.tcl` on every build, the partition's tree balanced branch by
 branch, and port budgets derived from the tree (`scripts/port_budgets.tcl`); the timing ECO of each
 level on the routed database, on parasitics extracted in a session of their own, keeping every
-unchanged route, with the clock trims of both levels; the partition's GDS, abstract and timing views
-(one session a corner); the whole sign-off of both levels, SIGNOFF PASS (stage-route-14,
-top-route-20); flat timing across both levels at SS and FF in both modes, the tap spread, clock skew
-and insertion delay, hold-buffer share at both levels, SLVT share, partition outline and channel
-widths (own checks, top-route-20); the scan shift simulation of every chain of both levels on their
-final netlists and the four-state simulation (`make scan-sim four-state`, on stage-route-14's and
-top-route-20's netlists); the own checks and flat timing script exist and each fails on a bad input
-(`make test-check-cases`).
+unchanged route, with the clock trims of both levels and the top's hold trims; the partition's GDS,
+abstract and timing views (one session a corner, without the port drivers); the sign-off of both
+levels, SIGNOFF PASS (stage-route-15, top-route-22); flat timing across both levels at SS and FF in
+both modes, the tap spread, clock skew and insertion delay, hold-buffer share at both levels, SLVT
+share, partition outline and channel widths (own checks, top-route-22); the scan shift simulation of
+every chain of both levels on their final netlists and the four-state simulation
+(`make scan-sim four-state`, top-route-22); the own checks and flat timing script exist and each
+fails on a bad input (`make test-check-cases`).
 
-Open: the margins that the clock trims left are thin: the top's hold +0.001 ps at FF in its
-sign-off, flat hold +0.0 ps at FF and +0.5 ps at SS, the partition's output setup +2.36 ps, and the
-insertion 9.5 ps under its limit; the partition's
-trim marks are fixed numbers that count on the H-tree's tap arrival of about 210 ps at SS, and the
-top's on the partitions' span, so a change to either moves them. One mutant survives at the top (opcode bit 0 stuck at 0 in the top node's core-side
-copy), which the sign-off command's proof did not decide within its time limit, and one in the
-partition's run (`take_command` inverted as the load condition of `core_index`, so that the copy
-follows the command register in every cycle but the one that takes the command). By reasoning, not
-by a proof, the second cannot be seen at the ports: the ring side holds the command registers from
-before it raises the request, which reaches the core side through a two-flop synchronizer, until the
-handshake ends, and the core side uses `core_index` only while `cmd_valid` is high, inside that
-window. By the same kind of reasoning the first cannot be seen either: at the top node only a read
-request (opcode 0x02) and a counter clear (0x04) start the handshake whose request loads the copy,
-both with bit 0 at 0, and the counter access reads the copy only to compare it with the clear
-opcode. Neither has a test that kills it.
+Open:
+
+- One whole `make signoff` run from a clean checkout that passes everything. The last build from a
+  clean checkout (top-route-21) missed flat hold at SS by 2.2 ps before the capture leaf trim.
+- Thin margins: flat hold +1.2 ps at FF at the ingress column, which the top reads only through the
+  partition's input view; the top's setup +7.06 ps; the insertion 8.8 ps under its limit. The
+  partition's views read the hold of its outputs about 5.4 ps later than flat timing does
+  (top-route-21). They assume 160 ps of slew at the clock pin, and the H-tree delivers about 129 ps
+  at SS, which may be the cause. Writing the views with the measured slew changes the top's
+  configuration and rebuilds the top from synthesis, and has not been run.
+- The trim marks are fixed numbers: the partition's count on the H-tree's tap arrival of about
+  210 ps at SS, and the top's on the partitions' span, so a change to either moves them.
+- The core side's copy of the ring command register also loads at the first edge of a core reset, if
+  the request is seen then (crossing-probe-1). The copy is used only while `cmd_valid` is high, so
+  nothing differs at the ports, but loading it only outside reset would be the stricter design. It
+  needs an RTL change and a new build of both levels, and has not been made.
+- One mutant survives at the top (opcode bit 0 stuck at 0 in the top node's core-side copy), which
+  the sign-off command's proof did not decide within its time limit, and one in the partition's run
+  (`take_command` inverted as the load condition of `core_index`, so that the copy follows the
+  command register in every cycle but the one that takes the command). A checker bound inside the
+  ring nodes catches the second in every bench run (crossing-probe-1), but the sign-off command
+  rejects a bench that reaches inside the design, and at the ports the mutant changes nothing. The
+  first cannot be seen at the ports either: at the top node only a read request (opcode 0x02) and a
+  counter clear (0x04) start the handshake whose request loads the copy, both with bit 0 at 0, and
+  the counter access reads the copy only to compare it with the clear opcode. Neither has a test
+  at the ports that kills it.
 
 ## Tools
 
