@@ -10,9 +10,9 @@ if {[info exists ::env(BUILD_DIR)]} {
 set clock_period 889
 set abc_load 3.898
 
-# Floorplan
-set utilization 0.54
-set aspect_ratio 2.0
+# Floorplan. The outline was fixed at RTL freeze at 54% utilization and twice as tall as wide.
+set die_width 131.328
+set die_height 248.400
 set core_margin 2.16
 set core_margin_x 0.432
 set top_layer M5

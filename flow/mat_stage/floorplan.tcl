@@ -11,7 +11,7 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 set block [ord::get_db_block]
 
-# Size the core from the cells and macros at the target utilization
+# Count the cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,7 +23,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # Find the macros
 set lookup_rams [lsort -dictionary [macro_names $lookup_master]]
@@ -41,22 +40,18 @@ set ram_height [to_um [$ram_master getHeight]]
 set north_count [expr {($lookup_count + 1) / 2}]
 set row_width [expr {$north_count * $ram_width + ($north_count / 2) * $pair_channel + ($north_count % 2) * $min_channel}]
 
-# Round the width to 0.432 um, a whole number of sites and M5 tracks, and the height up to 2.16 um,
-# a whole number of rows and of SRAM pin tracks, which leaves room for the taps. Widen the core for
-# the row if the aspect ratio leaves it too narrow.
-set width [expr {0.432 * round(sqrt($core_area / $aspect_ratio) / 0.432)}]
+# Take the core from the outline that chip integration holds, fixed at RTL freeze
+set width [expr {$die_width - 2 * $core_margin_x}]
+set height [expr {$die_height - 2 * $core_margin}]
 if {$width < $row_width} {
-  set width [expr {0.432 * ceil(($row_width + 0.5) / 0.432)}]
-  puts [format "Core widened to %.3f um for %d SRAMs in a row" $width $north_count]
+  error [format "core width %.3f um holds no row of %d SRAMs (%.3f um)" $width $north_count $row_width]
 }
-set height [expr {2.16 * ceil($core_area / $width / 2.16)}]
-puts [format "Core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros" $width $height $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros, utilization %.2f%%" \
+  $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # Create the die and rows. The core leaves a strip inside every edge of the die: at the north and
 # south edges the outermost rails then get their vias to the straps, and at the west and east edges
 # the rails end short of the boundary, so that only the M5 straps become supply pins.
-set die_width [expr {$width + 2 * $core_margin_x}]
-set die_height [expr {$height + 2 * $core_margin}]
 set core_right [expr {$width + $core_margin_x}]
 set core_top [expr {$height + $core_margin}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \

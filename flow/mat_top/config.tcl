@@ -10,16 +10,15 @@ set abstract_dir $build_dir/abstract
 
 # Partition abstract. A clock port with fewer loads than this drives a tree.
 set abstract_tree_fanout 100
-# The slew in ps at the partitions' clock pins that the abstract assumes, at every corner: flat timing
-# of top-route-12 read 146 ps to 159 ps there at SS and FF (flow/mat_top/abstract.tcl)
-set partition_clock_slew 160
-
 # Synthesis
 set clock_period 889
 set abc_load 3.898
 set reset_flop_pattern DFFASRHQNx1_ASAP7_75t_*
 
-# Floorplan
+# Floorplan. The outline was fixed at RTL freeze, and the partitions, columns, channels and strip
+# must fill it exactly.
+set outline_width 585.36
+set outline_height 300.24
 set top_layer M7
 set counter_master fakeregfile_128x64
 set channel 10.0

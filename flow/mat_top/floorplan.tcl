@@ -85,6 +85,11 @@ set core_top [expr {$stage_top + $strip_height}]
 set die_height [expr {$core_top + $north_margin}]
 puts [format "Die %.3f x %.3f um: columns %.3f and %.3f um, channels %.3f um, north strip %.3f um" \
   $die_width $die_height $west $east $gap $strip_height]
+
+# Hold the outline that chip integration holds, fixed at RTL freeze
+if {abs($die_width - $outline_width) > 1e-6 || abs($die_height - $outline_height) > 1e-6} {
+  error [format "die %.3f x %.3f um is not the fixed outline %.3f x %.3f um" $die_width $die_height $outline_width $outline_height]
+}
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $stage_y $die_width $core_top" -site $site
 asap7_make_tracks
 
