@@ -403,9 +403,9 @@ module mat_ring_node
     end
   end
 
-  // Copy the command register when the request is seen
+  // Copy the command register when the request is seen outside a core reset
   always_ff @(posedge core_clk) begin
-    if (take_command) begin
+    if (take_command && core_rst_n) begin
       core_opcode <= command_opcode;
       core_table <= command_table;
       core_index <= command_index;
