@@ -1,12 +1,13 @@
-# Written by scripts/port_budgets.tcl from build/mat_top/6_final.odb with build/mat_top/6_final.spef, partition views from build/mat_stage/4_cts.odb
+# Written by scripts/port_budgets.tcl from build/mat_top/6_final.odb with build/mat_top/6_final.spef, partition views from build/mat_stage/6_final.odb
 
 # mat_stage port budgets
 
 # All figures are in ps and count from the mean clock arrival at the port registers.
 
 # Measured on the clock tree:
-#   ss: taps 190.2 190.2 195.4 195.5 ps, spread 5.3 ps, fork 61.0 ps, insertion 374.0 ps, unshared 1011.5 ps, H-tree branches 263.6 ps, their OCV 13.2 ps
-#   ff: taps 136.3 136.3 140.7 140.8 ps, spread 4.5 ps, fork 30.0 ps, insertion 256.9 ps, unshared 730.9 ps, H-tree branches 217.1 ps, their OCV 10.9 ps
+#   ss: taps 195.5 195.5 191.2 191.1 ps, spread 4.4 ps, fork 64.9 ps, insertion 327.6 ps, unshared 912.0 ps, H-tree branches 256.9 ps, their OCV 12.8 ps, slew at the taps 128.8 ps
+#   tt: taps 161.9 161.9 157.7 157.7 ps, spread 4.2 ps, fork 43.4 ps, insertion 257.1 ps, unshared 747.0 ps, H-tree branches 232.9 ps, their OCV 11.6 ps, slew at the taps 124.5 ps
+#   ff: taps 142.9 142.9 138.9 138.9 ps, spread 4.0 ps, fork 31.5 ps, insertion 218.3 ps, unshared 655.4 ps, H-tree branches 218.9 ps, their OCV 10.9 ps, slew at the taps 122.7 ps
 
 # Vector from a stage's output register to the far side of the channel
 set vector_channel 150
@@ -15,9 +16,10 @@ set vector_channel 150
 # its own tree against the mean arrival, so the budget carries 5% OCV on the H-tree's two
 # unshared branches, at the corner where it is larger. The taps' spread comes on top, and a
 # margin for the few ps by which flat timing reads a partition's paths worse than the
-# partition alone.
+# partition alone. The first two carry 1.0 ps and 2.0 ps above the measured
+# figures, for a new layout of the top.
 set tree_ocv 14
-set tap_spread 6
+set tap_spread 7
 set flat_margin 6
 
 # Earliest change of a registered output after its clock, which every output keeps
@@ -46,6 +48,14 @@ set ring_out_max 5000
 # scan input stands in every mode, so each side of a boundary gets half of the core cycle.
 set scan_in_max 445
 set scan_out_budget 444
+
+# Latest tap arrival at SS, behind which the partition's clock trim counts its insertion
+set tap_arrival_ss 195.5
+
+# Clock slew at the partitions' clock pins, at which the partition's views are written
+set partition_clock_slew_ss 129
+set partition_clock_slew_tt 124
+set partition_clock_slew_ff 123
 
 # Hold at every clocked port, as the vector
 set port_in_min $vec_in_min

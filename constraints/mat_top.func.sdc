@@ -18,15 +18,18 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# The partition's timing views already carry its own derate: write_timing_model gives each output
-# one clock-to-output arc, from the late path (1.05) of the partition's constraints. An early path
-# through a partition therefore takes 0.95 / 1.05 of that arc, as flat timing reads it: at SS flat
-# timing gave 366.7 ps from u_stage3's clock pin to vec_out_data[348] where the view gives 402 ps to
-# 410 ps (top-route-15). The late arc keeps the top's 1.05 on top of the view's, which leaves setup
-# through the partitions' outputs pessimistic. Flat timing reads both netlists and has no such cell.
+# The partition's views are corrected for the derate that write_timing_model leaves out or counts
+# twice, as measured against flat timing on top-route-22's layout. Each output's clock-to-output arc
+# comes from the late path (1.05) of the partition's constraints, so an early path takes 0.905 of
+# it: without that, the views read hold at the egress 22.5 ps (SS) and 12.2 ps (FF) better than
+# flat timing, and with it 2.8 ps better and 0.1 ps worse. Each input's hold constraint leaves out
+# the late derate of the partition's own tree, so the constraint takes the 1.05 back: without it
+# the views read hold at the ingress 13.3 ps (SS) and 9.6 ps (FF) better than flat timing, and with
+# it 0.4 ps worse and 0.8 ps better. Flat timing reads both netlists and has no such cell.
 set partition_views [get_lib_cells -quiet */mat_stage]
 if {[llength $partition_views] > 0} {
   set_timing_derate -early 0.905 -cell_delay $partition_views
+  set_timing_derate -early 1.05 -cell_check $partition_views
 }
 
 # Hold scan enable low, so that every flop takes functional data and every clock gate follows its enable.

@@ -18,7 +18,15 @@ if {[info exists ::env(BUDGETS_FROM)]} {
   set database $::env(BUDGETS_FROM)
   set spef ""
 }
-set output $::env(BUDGETS_FILE)
+
+# Write the budgets to BUDGETS_FILE, or measure the tree against the budgets in BUDGETS_CHECK
+set output ""
+set check ""
+if {[info exists ::env(BUDGETS_CHECK)]} {
+  set check $::env(BUDGETS_CHECK)
+} else {
+  set output $::env(BUDGETS_FILE)
+}
 
 # Budgets that do not follow the tree, in ps, and the derate of the constraints
 set vector_channel 150
@@ -35,18 +43,25 @@ set port_driver BUFx2_ASAP7_75t_R
 set port_load 3
 set derate 0.05
 set flat_margin 6
-foreach file [list $database $abstract_dir/${partition}_ss.lib $abstract_dir/${partition}_ff.lib] {
+
+# A new layout moves the taps and branches, so the budgets carry margins above the figures
+# measured on one layout (the specification, section Port budgets)
+set spread_margin 2.0
+set ocv_margin 1.0
+set corners {ss tt ff}
+foreach file [concat $database [lmap corner $corners {format %s/%s_%s.lib $abstract_dir $partition $corner}] $check] {
   if {![file exists $file]} {
     error "missing input $file"
   }
 }
 puts "Port budgets: clock tree of $database"
 
-# Read the top after its tree at both corners
-asap7_read_views {ss ff}
+# Read the top after its tree at every corner
+asap7_read_views $corners
 read_lef $abstract_dir/$partition.lef
-read_liberty -corner ss $abstract_dir/${partition}_ss.lib
-read_liberty -corner ff $abstract_dir/${partition}_ff.lib
+foreach corner $corners {
+  read_liberty -corner $corner $abstract_dir/${partition}_$corner.lib
+}
 read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -83,7 +98,8 @@ set fork htree_root/Y
 set tree_ocv 0.0
 set tap_spread 0.0
 set record {}
-foreach corner {ss ff} {
+set clock_slews [dict create]
+foreach corner $corners {
   set insertion [block_insertion $abstract_dir/${partition}_$corner.lib core_clk]
   set fork_arrival [clock_arrival $fork $corner]
   set taps [lmap name $stages {clock_arrival $name/core_clk $corner}]
@@ -98,13 +114,54 @@ foreach corner {ss ff} {
   set ocv [expr {$derate * $branches}]
   set tree_ocv [expr {max($tree_ocv, $ocv)}]
   set tap_spread [expr {max($tap_spread, $spread)}]
-  set line [format "%s: taps %s ps, spread %.1f ps, fork %.1f ps, insertion %.1f ps, unshared %.1f ps, H-tree branches %.1f ps, their OCV %.1f ps" \
-    $corner [join [lmap value $taps {format %.1f $value}] " "] $spread $fork_arrival $insertion $unshared $branches $ocv]
+  if {$corner eq "ss"} {
+    set tap_arrival_ss [tcl::mathfunc::max {*}$taps]
+  }
+  set slew [tcl::mathfunc::max {*}[lmap name $stages {clock_slew $name/core_clk $corner}]]
+  dict set clock_slews $corner $slew
+  set line [format "%s: taps %s ps, spread %.1f ps, fork %.1f ps, insertion %.1f ps, unshared %.1f ps, H-tree branches %.1f ps, their OCV %.1f ps, slew at the taps %.1f ps" \
+    $corner [join [lmap value $taps {format %.1f $value}] " "] $spread $fork_arrival $insertion $unshared $branches $ocv $slew]
   puts "Port budgets: $line"
   lappend record $line
 }
-set tree_ocv [expr {int(ceil($tree_ocv))}]
-set tap_spread [expr {int(ceil($tap_spread))}]
+
+# Compare the tree with the budgets that the partition was closed to. Its views were written at
+# the budgets' clock slews, so a tap slew further than slew_tolerance from them misreads the views.
+if {$check ne ""} {
+  set slew_tolerance 10.0
+  set assumed [interp create -safe]
+  interp invokehidden $assumed source $check
+  set misses 0
+  set rows [list [list tap_spread $tap_spread [$assumed eval set tap_spread] max] \
+    [list tree_ocv $tree_ocv [$assumed eval set tree_ocv] max]]
+  foreach corner $corners {
+    lappend rows [list partition_clock_slew_$corner [dict get $clock_slews $corner] \
+      [$assumed eval set partition_clock_slew_$corner] near]
+  }
+  interp delete $assumed
+  puts [format "%-28s %10s %10s" figure measured_ps budget_ps]
+  foreach row $rows {
+    lassign $row name measured budget kind
+    if {$kind eq "max"} {
+      set ok [expr {$measured <= $budget}]
+    } else {
+      set ok [expr {abs($measured - $budget) <= $slew_tolerance}]
+    }
+    puts [format "%-28s %10.1f %10.1f %s" $name $measured $budget [expr {$ok ? "ok" : "MISS"}]]
+    if {!$ok} {
+      incr misses
+    }
+  }
+  if {$misses > 0} {
+    puts "check_budgets: MISS, the tree of $database delivers $misses figures worse than $check"
+    exit 1
+  }
+  puts "check_budgets: ok, the tree of $database is within $check"
+  exit 0
+}
+
+set tree_ocv [expr {int(ceil($tree_ocv + $ocv_margin))}]
+set tap_spread [expr {int(ceil($tap_spread + $spread_margin))}]
 
 # Write the budgets
 set channel [open $output w]
@@ -124,7 +181,8 @@ set vector_channel $vector_channel
 # its own tree against the mean arrival, so the budget carries 5% OCV on the H-tree's two
 # unshared branches, at the corner where it is larger. The taps' spread comes on top, and a
 # margin for the few ps by which flat timing reads a partition's paths worse than the
-# partition alone.
+# partition alone. The first two carry $ocv_margin ps and $spread_margin ps above the measured
+# figures, for a new layout of the top.
 set tree_ocv $tree_ocv
 set tap_spread $tap_spread
 set flat_margin $flat_margin
@@ -155,6 +213,12 @@ set ring_out_max $ring_out_max
 # scan input stands in every mode, so each side of a boundary gets half of the core cycle.
 set scan_in_max $scan_in_max
 set scan_out_budget $scan_out_budget
+
+# Latest tap arrival at SS, behind which the partition's clock trim counts its insertion
+set tap_arrival_ss [format %.1f $tap_arrival_ss]
+
+# Clock slew at the partitions' clock pins, at which the partition's views are written
+[join [lmap corner $corners {format "set partition_clock_slew_%s %.0f" $corner [dict get $clock_slews $corner]}] \n]
 
 # Hold at every clocked port, as the vector
 set port_in_min \$vec_in_min

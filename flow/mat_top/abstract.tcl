@@ -27,12 +27,12 @@ source $::env(STAGE_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 
-# The clock's slew at the partition's clock pin, as the top's H-tree delivers it over the unbuffered
-# run from the north strip to the partition's centre tap. Without it the model's arcs assume an
-# ideal edge at the pin. On top-route-12's layout, flat timing at FF required 164.0 ps of hold at
-# u_stage0's vec_in_data[315] (falling) where the FF view gave 142.7 ps, so flat hold missed by
-# 12.1 ps; with 160 ps at the pin the view gives 156.7 ps (stage-route-9's layout).
-set_input_transition $partition_clock_slew [get_ports core_clk]
+# Give the clock pin the slew that the top's H-tree delivers there at this corner, as the port
+# budgets measured it (constraints/mat_stage.budgets.tcl). Without it the model's arcs assume an
+# ideal edge at the pin.
+set clock_slew [set partition_clock_slew_$corner]
+set_input_transition $clock_slew [get_ports core_clk]
+puts "mat_stage abstract: clock slew $clock_slew ps at core_clk"
 
 # Propagate the clocks once the partition has its own tree, so that every arc of the model carries
 # the tree's insertion. The clock port then drives a few buffers rather than the registers.
