@@ -133,7 +133,7 @@ TOP_ECO_ROUTE_RUNS := 6
 
 $(TOP_DIR)/5_eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/mat_top/eco_route.tcl flow/mat_top/tap_trim.tcl flow/scripts/eco.tcl \
-	  flow/scripts/clock_trim.tcl $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+	  flow/scripts/clock_trim.tcl flow/mat_top/clock.tcl $(TOP_ABSTRACT)/mat_stage_ss.lib $(TOP_ABSTRACT)/mat_stage_ff.lib $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp
 	$(call top_openroad,5_eco,flow/mat_top/eco.tcl)

@@ -148,15 +148,33 @@ buffer_far_inputs $block 25.0 BUFx12f_ASAP7_75t_SL
 # port against its 600 ps of insertion. At FF the latest pin was lookup 6's SRAM, whose clock comes
 # through long wires that the fast corner speeds less than cells: 442.7 ps in flat timing, 15 ps
 # after the latest register.
-# The high mark leaves the partition's latest pin near 375 + 213 + 6 = 594 ps in flat timing, and
-# stays above the 544-bit delay registers (373.6 ps at most), which take clock to output as their
-# only hold margin and so keep their balance cells. The early high mark takes the SRAMs' late
-# clocks at FF back to the registers' (their early arrivals at FF came up to 251.5 ps, the
-# registers' to 223 ps). The low mark keeps the partition's span at SS within 75 ps, which leaves
-# the top's registers room inside the skew limit.
-set clock_trim_high 375.0
-set clock_trim_low 300.0
-set clock_trim_high_early 222.0
+# The marks follow the arrivals. The high mark keeps the partition's latest pin within the
+# specification's 600 ps of insertion behind the latest tap that the port budgets measured on the
+# top (flat_margin for flat timing reading the partition later, tap_margin for a new top layout,
+# whose latest tap at SS came between 190.2 ps and 212.9 ps in top-route-19 to -22). Behind a tap
+# at 195.5 ps it stands at 375.5 ps, above the 544-bit delay registers (373.6 ps at most in
+# stage-route-13), which take clock to output as their only hold margin and so keep their balance
+# cells. The low mark keeps the
+# partition's span at SS within partition_span, which leaves the top's registers the rest of the
+# specification's 100 ps of skew. The early high mark takes the SRAMs' late clocks at FF back to
+# the latest early arrival of the partition's registers (their early arrivals at FF came up to
+# 251.5 ps, the registers' to 223 ps, in stage-route-13).
+source constraints/mat_stage.budgets.tcl
+set insertion_limit 600.0
+set tap_margin 23.0
+set partition_span 75.0
+set clock_trim_high [expr {$insertion_limit - $tap_arrival_ss - $flat_margin - $tap_margin}]
+set clock_trim_low [expr {$clock_trim_high - $partition_span}]
+set register_early {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $master] && ![string match fakeram* $master]} {
+    lappend register_early [trim_early_arrival $pin]
+  }
+}
+set clock_trim_high_early [tcl::mathfunc::max {*}$register_early]
+puts [format "ECO: clock trim marks %.1f and %.1f ps at SS behind a tap at %.1f ps, early high mark %.1f ps at FF" \
+  $clock_trim_high $clock_trim_low $tap_arrival_ss $clock_trim_high_early]
 lassign [trim_clock $block core_clk {clock_balance_* delaybuf_*} {fakeram*} BUFx6f_ASAP7_75t_SL \
   $clock_trim_high $clock_trim_low 4 $clock_trim_high_early] trimmed lifted
 puts "ECO: clock trim took out $trimmed delay cells and put $lifted beside macro clock pins"

@@ -11,6 +11,17 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
+# Late rising slew at a pin at one corner
+proc clock_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising slew at $pin for corner $corner: $text"
+  }
+  return $late
+}
+
 # Mean rising clock arrival over a list of pins at one corner
 proc mean_arrival {pins corner} {
   if {[llength $pins] == 0} {
@@ -23,9 +34,9 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Insertion of a hardened block's own tree from its Liberty view, midway between the shortest and
-# the longest path of the rising edge, in the file's time unit
-proc block_insertion {liberty pin} {
+# Shortest or longest path (kind min or max) of a hardened block's own tree for the rising edge,
+# from its Liberty view, in the file's time unit
+proc clock_tree_path {liberty pin kind} {
   set channel [open $liberty]
   set text [read $channel]
   close $channel
@@ -33,15 +44,27 @@ proc block_insertion {liberty pin} {
   if {$start < 0} {
     error "$liberty has no pin $pin"
   }
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $start]
-    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-      error "$liberty gives no $kind for $pin"
-    }
-    lappend times $value
+  set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+  if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+    error "$liberty gives no ${kind}_clock_tree_path for $pin"
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  return $value
+}
+
+# Insertion of a hardened block's own tree, midway between its shortest and longest path
+proc block_insertion {liberty pin} {
+  return [expr {([clock_tree_path $liberty $pin min] + [clock_tree_path $liberty $pin max]) / 2}]
+}
+
+# Late rising clock arrival at a pin at one corner
+proc clock_late_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin for corner $corner: $text"
+  }
+  return $late
 }
 
 # Give the H-tree nets the parasitics of their laid routes, which the placement

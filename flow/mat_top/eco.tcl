@@ -136,9 +136,30 @@ trim_taps $block $taps {htree_branch_west htree_branch_east} {R L SL} $reports/5
 # came 322.2 ps after the port in flat timing (its early arrival 284.1 ps), 120.4 ps before
 # lookup 6's SRAM in the partitions as they were then. The early low mark lifts such registers at
 # FF too.
-set clock_trim_low 550.0
-set clock_trim_high 588.0
-set clock_trim_low_early 290.0
+# The marks follow the partitions' latest clock pin at each corner, found from the taps' late arrival
+# in this session and the longest path of the partition's tree in its view, late derated: in
+# top-route-22's flat timing the partitions' latest register came 584.9 ps after the clock port at
+# SS and 413.2 ps at FF, where this sum gave 588.4 ps and 415.3 ps. The high mark stands
+# insertion_margin before the latest pin at SS, since with the high mark at that pin the top's
+# latest register set the insertion delay in top-route-22's flat timing (591.2 ps against the
+# partitions' 584.9 ps, the specification's limit being 600 ps). The top's registers then fill
+# register_span below it, and at FF they come no earlier than early_reach before the latest pin,
+# which held skew at FF to 79.2 ps in top-route-22 (the specification's limit is 100 ps).
+set insertion_margin 6.0
+set register_span 32.0
+set early_reach 125.0
+set late_derate 1.05
+set partition_latest {}
+foreach corner {ss ff} {
+  set tree [clock_tree_path $abstract_dir/${partition}_$corner.lib core_clk max]
+  set taps [lmap name [macro_names $partition] {clock_late_arrival $name/core_clk $corner}]
+  lappend partition_latest [expr {[tcl::mathfunc::max {*}$taps] + $late_derate * $tree}]
+}
+set clock_trim_high [expr {[lindex $partition_latest 0] - $insertion_margin}]
+set clock_trim_low [expr {$clock_trim_high - $register_span}]
+set clock_trim_low_early [expr {[lindex $partition_latest 1] - $early_reach}]
+puts [format "ECO: partitions' latest clock pin %.1f ps at SS and %.1f ps at FF, marks %.1f, %.1f and %.1f ps" \
+  {*}$partition_latest $clock_trim_high $clock_trim_low $clock_trim_low_early]
 trim_clock_vt $block core_clk {clkbuf_* clock_* delaybuf_* port_leaf_delay*} {SL L R} $clock_trim_low \
   $clock_trim_high $partition $clock_trim_low_early
 set snapshot [eco_snapshot $block]
