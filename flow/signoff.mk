@@ -15,7 +15,7 @@ FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
 
 $(FLAT_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(FLAT_INPUTS) scripts/flat_timing.tcl constraints/mat_top.func.sdc constraints/mat_top.shift.sdc flow/asap7.tcl,threads=$(FLAT_THREADS))
+	$(call content_stamp,$(FLAT_INPUTS) scripts/flat_timing.tcl scripts/view_timing.tcl scripts/boundaries.tcl build/mat_top/abstract/mat_stage_ss.lib build/mat_top/abstract/mat_stage_ff.lib constraints/mat_top.func.sdc constraints/mat_top.shift.sdc flow/asap7.tcl,threads=$(FLAT_THREADS))
 
 $(FLAT_DIR)/%/summary.txt: $(FLAT_DIR)/inputs.stamp | $(PLATFORM_LIBS)
 	@mkdir -p $(FLAT_DIR)
@@ -42,6 +42,28 @@ check-clock-skew: $(FLAT_SUMMARIES)
 check-insertion-delay: $(FLAT_SUMMARIES)
 	tclsh scripts/check_insertion_delay.tcl $(FLAT_SUMMARIES:summary.txt=clock_arrivals.tsv)
 
+# Top timing over the partition's views at each boundary, beside flat timing
+VIEW_DIR := $(SIGNOFF_DIR)/view
+VIEW_SESSIONS := func_ss func_ff
+
+$(VIEW_DIR)/%/boundaries.rpt: $(FLAT_DIR)/inputs.stamp | $(PLATFORM_LIBS)
+	@mkdir -p $(VIEW_DIR)
+	@echo "view timing: $*"
+	@VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_OUT=$(VIEW_DIR) \
+	  VIEW_TOP_NETLIST=$(SIGNOFF_TOP_FINAL).v VIEW_TOP_SPEF=$(SIGNOFF_TOP_FINAL).spef \
+	  VIEW_LIBERTY=build/mat_top/abstract/mat_stage_$(lastword $(subst _, ,$*)).lib \
+	  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/view_timing.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/$*.log; echo "view timing: $* failed, see $(VIEW_DIR)/$*.log"; exit 1; }
+
+view-compare: $(foreach session,$(VIEW_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt $(VIEW_DIR)/$(session)/boundaries.rpt)
+	tclsh scripts/compare_boundaries.tcl $(SIGNOFF_DIR)/view_vs_flat.txt \
+	  $(foreach session,$(VIEW_SESSIONS),$(FLAT_DIR)/$(session)/boundaries.rpt $(VIEW_DIR)/$(session)/boundaries.rpt)
+
+# The top's tree against the port budgets that the partition was closed to
+check-budgets:
+	TOP_BUILD_DIR=build/mat_top THREADS=4 SDC_FILE=$(TOP_FUNC_SDC) BUDGETS_CHECK=constraints/mat_stage.budgets.tcl \
+	  $(OPENROAD) -threads 4 -no_init -exit scripts/port_budgets.tcl
+
 # Database checks of each level
 check-hold-buffers:
 	CHECK_DBS="$(SIGNOFF_STAGE_FINAL).odb $(SIGNOFF_TOP_FINAL).odb" \
@@ -58,7 +80,7 @@ check-channels:
 	CHECK_DB=$(SIGNOFF_TOP_FINAL).odb $(OPENROAD) -threads 1 -no_init -exit scripts/check_channels.tcl
 
 OWN_CHECKS := check-flat-slack check-tap-spread check-clock-skew check-insertion-delay \
-  check-hold-buffers check-slvt check-partition-outline check-channels
+  check-hold-buffers check-slvt check-partition-outline check-channels check-budgets view-compare
 
 # Run every own check on the final views as they are, going on past a miss
 signoff-checks:
@@ -84,4 +106,4 @@ signoff: mat_stage-final mat_top-final
 test-check-cases: $(STAGE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	bash tests/cases/run_check_cases.sh $(STAGE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 
-.PHONY: flat-timing signoff signoff-checks test-check-cases $(OWN_CHECKS)
+.PHONY: flat-timing signoff signoff-checks test-check-cases view-compare $(OWN_CHECKS)

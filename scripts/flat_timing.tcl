@@ -143,30 +143,14 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 report_checks -path_delay max -group_path_count 1000 -sort_by_slack -format end > $out_dir/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 1000 -sort_by_slack -format end > $out_dir/hold_endpoints.rpt
 
-# Report the worst slack across each vector boundary
-puts "flat_timing: vector boundaries"
-set boundaries [list ingress [lindex $partitions 0]/vec_in_*]
-foreach partition [lrange $partitions 0 end-1] next [lrange $partitions 1 end] {
-  lappend boundaries "$partition to $next" $next/vec_in_*
+# Report each boundary of the partitions and the worst paths of each clock
+puts "flat_timing: boundaries"
+source scripts/boundaries.tcl
+if {[catch {report_boundaries $out_dir $partitions 0} message]} {
+  puts "flat_timing: $message"
+  exit 1
 }
-lappend boundaries egress [lindex $partitions end]/vec_out_*
-set channel [open $out_dir/boundaries.rpt w]
-puts $channel [format "%-22s %10s %10s" boundary setup_ps hold_ps]
-foreach {name pins} $boundaries {
-  set through [get_pins $pins]
-  set slacks {}
-  foreach side {max min} {
-    # Take the slack at once, since the next search frees the path.
-    set path [lindex [find_timing_paths -path_delay $side -through $through] 0]
-    if {$path eq ""} {
-      puts "flat_timing: no $side path crosses $name"
-      exit 1
-    }
-    lappend slacks [sta::time_sta_ui [$path slack]]
-  }
-  puts $channel [format "%-22s %10.1f %10.1f" $name {*}$slacks]
-}
-close $channel
+report_clock_paths $out_dir
 
 # Dump the clock arrival at every core_clk register, macros included
 puts "flat_timing: clock arrivals"

@@ -54,6 +54,14 @@ expect_failure flat_timing_missing_inputs "cannot read" env FLAT_CORNER=ss FLAT_
   FLAT_TOP_NETLIST=$work/missing.v FLAT_STAGE_NETLIST=$work/missing.v FLAT_TOP_SPEF=$work/missing.spef \
   FLAT_STAGE_SPEF=$work/missing.spef sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# Port budgets tighter than the top's tree delivers, and comparisons of boundaries that can't be read
+expect_failure budgets_tight "MISS" env TOP_BUILD_DIR=build/mat_top THREADS=4 SDC_FILE=constraints/mat_top.func.sdc \
+  BUDGETS_CHECK=$cases/budgets_tight.tcl openroad -threads 4 -no_init -exit scripts/port_budgets.tcl
+expect_failure boundaries_missing "cannot read" tclsh scripts/compare_boundaries.tcl $work/compare.txt \
+  $work/missing/boundaries.rpt $work/missing/boundaries.rpt
+expect_failure boundaries_wrong_file "no boundary header" tclsh scripts/compare_boundaries.tcl $work/compare.txt \
+  $cases/flat_summary_negative.txt $cases/flat_summary_negative.txt
+
 # Databases with too many hold buffers or SLVT cells, a square partition and a wide channel
 check_copy hold_buffers_excess "$stage_db" $cases/hold_buffers_excess.tcl "MISS" env CHECK_DBS=$work/hold_buffers_excess.odb \
   openroad -no_init -exit scripts/check_hold_buffers.tcl
