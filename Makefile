@@ -227,6 +227,7 @@ include model/model.mk
 # Simulations of the netlists, own sign-off checks and the full sign-off run
 -include flow/sim.mk
 -include flow/signoff.mk
+-include flow/views.mk
 
 # Continuous integration
 include flow/ci.mk
