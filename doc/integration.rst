@@ -23,19 +23,18 @@ routing (SLVT west and east), and the buffers of the top's register tree the fla
 trim chose (RVT 195, SLVT 138, LVT 5). After its ECO the top gives slower flavours to 13 registers
 that launch short hold paths and faster ones to 25 clock leaves of the egress column. A top routed
 again runs every trim again and keeps what they choose. The partition's ECO takes delay cells out of
-its tree and puts cells beside early SRAM clock pins against fixed marks that count on the H-tree's
-tap arrival, about 210 ps at SS; a chip that feeds the partition's clock another way sets the marks
-again (``flow/mat_stage/eco.tcl``).
+its tree and puts cells beside early SRAM clock pins against marks that count from the latest tap
+arrival at SS in the port budgets (``tap_arrival_ss``, 195.5 ps on top-route-22), so a chip that
+feeds the partition's clock another way writes the budgets again from its own top
+(``flow/mat_stage/eco.tcl``).
 
-The partition's Liberty views are written with 160 ps of slew at the clock pin, the slew that the
-top's H-tree delivers at each partition's tap (146 ps to 159 ps in flat timing of top-route-12). On
-stage-route-12's views, before the root buffer, the slew moved every interface arc: at FF, the hold
-of ``vec_in_data[315]`` was 156.7 ps with it and 142.7 ps with an ideal edge. It now reaches the
-root buffer alone. In top-route-21 the H-tree delivered 128.6 ps at u_stage3's pin at SS, and the
-views gave the hold of the partition's outputs about 5.4 ps later than flat timing did, which the
-top's capture leaf trim now covers with a mark of 12 ps. A top whose tree delivers another slew
-writes the views again with its own figure (``partition_clock_slew`` in
-``flow/mat_top/config.tcl``).
+The partition's Liberty views are written, one corner a session, with the slew at the clock pin
+that the port budgets measured on the last top at that corner (``partition_clock_slew_ss``, ``_tt``
+and ``_ff`` in ``constraints/mat_stage.budgets.tcl``: 128.8, 124.5 and 122.7 ps on top-route-22).
+``make signoff`` measures the tree again on the new top (``check-budgets``) and stops where a slew
+lies more than 10 ps from the budgets' figure, or where the tap spread or the branches' OCV exceed
+what the partition was closed to. A chip that feeds the partition's clock another way runs
+``scripts/port_budgets.tcl`` on its own top and writes the views again.
 
 The views give each output one clock-to-output arc, written from the late path with the partition's
 own late derate of 1.05 in it. Read them with an early cell-delay derate of 0.905 (0.95 / 1.05), as
@@ -46,7 +45,10 @@ registers missed hold by 19.9 ps in flat timing. With it, flat hold at SS was +2
 +9.5 ps in top-route-19, +0.5 ps in top-route-20 and -2.2 ps in top-route-21, and is +7.3 ps in
 top-route-22 with the capture leaf trim.
 The late arc keeps the top's own 1.05 on top of the view's, which leaves setup through those outputs
-pessimistic by about 5%.
+pessimistic by about 5%. Each input's hold constraint in the views leaves out the late derate of the
+partition's own tree, so read them also with an early derate of 1.05 on their timing checks
+(``set_timing_derate -early 1.05 -cell_check``), as the top's constraints do: without it the views
+read the hold of the inputs 9.6 ps (FF) to 13.3 ps (SS) better than flat timing (view-probe-1).
 
 .. list-table::
    :header-rows: 1

@@ -764,18 +764,26 @@ at the core reset synchronizer, was over its 600 ps. Each level therefore trims 
 extracted wires of its routed database, with marks at SS and, for the early arrival, at FF:
 
 - The partition, in each ECO round: a balance cell or a delay buffer of the tree comes out where a
-  clock pin behind it arrives after 375 ps at SS, or after 222 ps early at FF, and every pin behind
-  it would still arrive after 300 ps. An SRAM clock pin that arrives before 300 ps gets ``BUFx6f``
-  cells of its own beside the pin, one at a time. The 544-bit delay registers, whose only hold margin
-  is their clock to output, arrive at up to 373.6 ps and keep their balance cells. The marks count
-  from the partition's clock port: with a tap at about 213 ps, the partition's latest pin comes near
-  594 ps after the die's port.
+  clock pin behind it arrives after the high mark at SS, or after the early high mark at FF, and
+  every pin behind it would still arrive after the low mark. An SRAM clock pin that arrives before
+  the low mark gets ``BUFx6f`` cells of its own beside the pin, one at a time. The high mark is
+  600 ps less the latest tap arrival at SS that the port budgets measured on the top, less 6 ps for
+  flat timing and 23 ps for a new top layout (section Margins): 375.5 ps behind a tap at 195.5 ps.
+  The low mark is 75 ps below it, and the early high mark is the latest early arrival of the
+  partition's own registers at FF in the same session (229.4 ps on stage-route-15's routed
+  database). The 544-bit delay registers, whose only hold margin is their clock to output, arrive
+  at up to 373.6 ps and keep their balance cells.
 - The top, in its ECO before the repairs: the H-tree's branch buffers take the tap trim's
   threshold voltages, every buffer of the register tree takes SLVT, and then, from the leaves up,
-  each buffer behind which a register arrives before 550 ps at SS, or before 290 ps early at FF,
-  takes the slowest flavour (RVT, LVT) that keeps every register behind it at or before 588 ps.
-  Leaves whose registers all still come early get up to three ``BUFx2`` cells at their inputs. The
-  flavour changes keep every wire, since the flavours of a cell share its footprint.
+  each buffer behind which a register arrives before the low mark at SS, or before the early low
+  mark at FF, takes the slowest flavour (RVT, LVT) that keeps every register behind it at or before
+  the high mark. Leaves whose registers all still come early get up to three ``BUFx2`` cells at
+  their inputs. The flavour changes keep every wire, since the flavours of a cell share its
+  footprint. The marks count from the partitions' latest clock pin at each corner, which the
+  session finds as the taps' late arrival plus 1.05 times the longest path of the partition's tree
+  in its view. The high mark stands 6 ps before that pin at SS, the low mark 32 ps below the high
+  mark, and the early low mark 125 ps before the latest pin at FF. On top-route-21's routed
+  database they come to 581.3, 549.3 and 289.1 ps.
 
 The top's low marks sit high in the partitions' span because the two trees scale differently from
 SS to FF: the top's is mostly cells, while a third of the partitions' delay is the H-tree's wire, so a
@@ -824,8 +832,9 @@ Partition
 Utilization counts standard cells and macros over the core area. The partition holds ten lookup SRAMs
 (16.72 × 84.0 um, 1,404.48 um\ :sup:`2` each) and one action SRAM (16.72 × 21.6 um,
 361.15 um\ :sup:`2`), or 14,405.95 um\ :sup:`2` of macros. The floorplan script sizes the core from
-the synthesized netlist at 54% utilization and an aspect of two to one, and widens it where a row of
-five SRAMs would not fit:
+the synthesized netlist at 54% utilization and an aspect of two to one, widened where a row of five
+SRAMs would not fit. The outline below was fixed at RTL freeze, and chip integration holds it, so
+the floorplan scripts now take it as given and stop if the row does not fit it:
 
 .. code-block:: text
 
@@ -838,8 +847,8 @@ five SRAMs would not fit:
 The width is rounded to 0.432 um (whole sites and M5 tracks), after 0.5 um of margin on the row, and
 the height up to 2.16 um (whole rows and SRAM pin tracks). The die adds 0.432 um at the west and east
 edges and 2.16 um at the north and south edges, so the partition measures 131.328 × 248.400 um. A_cell
-is the cell area of the trial netlist, so the outline is an estimate until the final netlist. The
-floorplan of that netlist has 53.7% utilization.
+was the cell area of the netlist at freeze, whose floorplan had 53.7% utilization. The final
+netlist's floorplan in the same outline has 54.09%.
 
 The lookup SRAMs form a north row and a south row of five, flush with those edges. Each row holds, from
 west to east, two facing pairs and one SRAM that faces a channel of its own along the east edge. In a
@@ -894,7 +903,8 @@ regfiles and counter logic, and also the ring's top node, the reset synchronizer
    strip  = 33.6 (regfile) + 2 x 2.16 (halo) + 6.48 (rows) = 44.40 um, so 45.36 um
    height = 4.32 + 248.40 + 45.36 + 2.16                   = 300.24 um
 
-The strip is rounded up to 2.16 um. Each stage's two regfiles (8.36 × 33.6 um) stand flush with the
+The strip is rounded up to 2.16 um. The outline was fixed at RTL freeze, and the top's floorplan
+script stops unless the partitions, columns, channels and strip fill it exactly. Each stage's two regfiles (8.36 × 33.6 um) stand flush with the
 north edge of the core, centred above the stage's match pins and 21.6 um apart. The packet bank is
 mirrored, so the pins of both face the gap, which holds the counter logic together with the rows below
 the regfiles.
@@ -919,8 +929,9 @@ views are typical only. Every figure that depends on an SRAM view is therefore a
 889 ps cycle, 25 ps of uncertainty leaves 864 ps, and the 5% derate leaves 864 / 1.05 = 823 ps of
 nominal delay for a path whose clock is shared. A path between two partitions also loses the OCV of
 its unshared clock path. Each partition's own timing already derates its own tree, so the budget
-carries only 5% of the H-tree's two unshared branches (14 ps), the taps' spread (6 ps) and 6 ps for
-the difference between flat timing and the partition alone, 26 ps in all.
+carries only 5% of the H-tree's two unshared branches (14 ps), the taps' spread (7 ps) and 6 ps for
+the difference between flat timing and the partition alone, 27 ps in all. The first two are
+measured on the last top and carry a margin for a new layout (section Margins).
 
 .. list-table:: Longest planned paths at SS
    :header-rows: 1
@@ -932,8 +943,8 @@ the difference between flat timing and the partition alone, 26 ps in all.
      - Margin
    * - Output register of stage k, channel, byte multiplexers of stage k + 1, key register
      - About 450 ps
-     - (864 − 26) / 1.05 = 798 ps
-     - 348 ps
+     - (864 − 27) / 1.05 = 797 ps
+     - 347 ps
    * - Bitmap registers, AND, 128-bit priority encode, match register
      - About 400 ps
      - 823 ps
@@ -974,8 +985,8 @@ leave room for it.
      - Output delay 889 − 300 = 589 ps, leaving 300 ps to the counter banks
      - As ``vec_out_*``
    * - ``vec_in_*``
-     - Input delay 150 + 26 = 176 ps, leaving 889 − 25 − 176 = 688 ps (655 ps nominal)
-     - Input changes no earlier than 30 − 26 = 4 ps after the mean arrival
+     - Input delay 150 + 27 = 177 ps, leaving 889 − 25 − 177 = 687 ps (654 ps nominal)
+     - Input changes no earlier than 30 − 27 = 3 ps after the mean arrival
    * - ``core_rst_n``, ``scan_en``
      - Input delay 300 ps
      - As ``vec_in_*``
@@ -1017,9 +1028,9 @@ stage 0, and stage 3 and the egress registers. The 545 bits across each of these
 it is timed. The launching partition checks its outputs' hold with its own tree derated early, and
 the capturing partition checks its inputs' hold with its own tree derated late, both against the mean
 arrival. The budgets add only what neither partition sees, 5% of the H-tree's unshared branches
-(14 ps at SS), the taps' spread (6 ps) and 6 ps for flat timing, since hold inside a partition reads a
+(14 ps at SS), the taps' spread (7 ps) and 6 ps for flat timing, since hold inside a partition reads a
 few ps worse flat than alone. Every output must hold for 30 ps after the mean arrival, so every input
-may change 4 ps after it.
+may change 3 ps after it.
 
 The key stage's registers take ``vec_in`` directly, and their hold delay must stand beside them. The
 resizer would put it at the net's driver, which for an input is the pin on the west edge, and a wall of
@@ -1033,12 +1044,96 @@ The partition's views give each output a single clock-to-output arc, which alrea
 derate of the partition's constraints. The top's constraints therefore derate the views' cell delays
 early by 0.95 / 1.05 = 0.905, so that an early path through a partition output reads as it does in
 flat timing, and keep the top's late derate of 1.05 on them, which leaves setup through those
-outputs pessimistic by about 5%.
+outputs pessimistic by about 5%. Each input's hold constraint in the views leaves out the late
+derate of the partition's own tree, so the top's constraints also derate the views' timing checks
+early by 1.05. On top-route-22's layout, with views at the delivered clock slew, the views read hold
+against flat timing as below (run view-probe-1).
+
+.. list-table:: Hold across the boundaries, views against flat timing (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Boundary, corner
+     - Flat
+     - Views, no correction
+     - Views, arcs 0.905
+     - Views, arcs and checks
+   * - Ingress, SS
+     - 81.8
+     - 95.1
+     - 95.1
+     - 81.4
+   * - Ingress, FF
+     - 1.2
+     - 10.8
+     - 10.8
+     - 2.0
+   * - Stage 0 to stage 1, FF
+     - 42.8
+     - 66.0
+     - 53.9
+     - 45.1
+   * - Egress, SS
+     - 9.0
+     - 31.5
+     - 11.8
+     - 11.8
+   * - Egress, FF
+     - 19.1
+     - 31.3
+     - 19.0
+     - 19.0
+
+The views are written from the partition's final database, one corner a session, with the clock
+slew at the clock pin that the port budgets measured at that corner on the last top (128.8 ps at SS,
+124.5 ps at TT and 122.7 ps at FF on top-route-22).
 
 The SRAM inputs need 50 ps of hold at every corner, 55 ps with the 10% derate. With 10 ps of
 uncertainty and about 33 ps of clock-to-output at FF, 32 ps must be added. Five ``HB1xp67`` (about
 12 ps each at FF) give 57 ps after the early derate, which also covers up to 25 ps of clock skew
 toward the macro. The plan therefore allows five a pin.
+
+Margins
+-------
+
+Every new build is a new layout (section Test, repeatability), so each repair and trim aims past
+its limit by a margin that covers what moved between layouts. The margins below come from the
+spread between stage-route-12 to -15 and top-route-20 to -22.
+
+.. list-table:: Margins of the repairs and trims
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Repair or trim
+     - Aims at
+     - Spread that it covers
+   * - Partition ECO, setup
+     - +10 ps
+     - Sign-off read +2.36 to +8.81 ps where the flow read +10.0 to +10.2 ps
+   * - Partition ECO, hold
+     - +3 ps
+     - Sign-off read +0.42 to +3.02 ps at FF, never below zero
+   * - Top ECO, hold
+     - +8 ps
+     - Sign-off read +0.001 to +6.04 ps at FF after the trims
+   * - Port budgets, tap spread
+     - measured + 2 ps
+     - 2.8 to 4.5 ps in flat timing, 4.4 to 5.3 ps where the budgets measured it
+   * - Port budgets, branch OCV
+     - measured + 1 ps
+     - 12.8 to 13.2 ps at SS
+   * - Partition clock trim, high mark
+     - 600 ps less the tap, 6 ps and 23 ps
+     - Latest tap at SS 190.2 to 212.9 ps (top-route-19 to -22)
+   * - Top clock trim, high mark
+     - 6 ps before the partitions' latest pin
+     - The top's latest register came 2.8 ps after the mark in flat timing (top-route-22)
+
+The insertion delay at SS in top-route-22, 591.2 ps against 600 ps, was set by a register of the top
+(the egress column), while the partitions' latest register came at 584.9 ps. That figure splits
+into 207.6 ps of H-tree to the tap and 377.3 ps of the partition's own tree. The cheapest delay to
+take out is the top's, which the flavour trim puts in to meet the partitions' registers, so the
+top's high mark now stands 6 ps before the partitions' latest pin.
 
 Hold buffers
 ------------
@@ -1160,6 +1255,19 @@ drives the first stage as in the RTL, and only ``scan_out`` is rewired after syn
 equivalence of the netlist with the RTL reaches every partition input. The synchronizer flops are plain flops and join the chain
 of their clock. The four asynchronous flops of the two ``mat_reset_sync`` stay out of the chains,
 since ASAP7's scan flops have no asynchronous reset.
+
+Repeatability
+-------------
+
+The flow pins its thread counts (6 for the partition's stages, 8 for the top's), and on one machine
+a stage repeats exactly. The partition's clock-tree stage, run four times on the same placed
+database, by hand and by make from two checkouts, wrote four identical databases, the same one that
+stage-route-14's build had written (repeat-probe-1). A build on another machine need not: the clean
+build of stage-route-15 left its clock-tree stage with a different database from the same input,
+first in the mirroring pass of the detailed placer (HPWL 338,163.2 um against 338,162.7 um), and the
+same stage with the C library's AVX2 and FMA routines turned off gave yet another (339,395.3 um
+after legalization). Floating-point results depend on the host's instruction set, so every build on
+a new machine is a new layout, and the margins in section Margins are sized for that.
 
 Model checking
 ==============
