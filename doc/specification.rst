@@ -1266,7 +1266,8 @@ stage-route-14's build had written (repeat-probe-1). A build on another machine 
 build of stage-route-15 left its clock-tree stage with a different database from the same input,
 first in the mirroring pass of the detailed placer (HPWL 338,163.2 um against 338,162.7 um), and the
 same stage with the C library's AVX2 and FMA routines turned off gave yet another (339,395.3 um
-after legalization). Floating-point results depend on the host's instruction set, so every build on
+after legalization). The top's tap and hold trim stage, run twice, wrote the same database as
+top-route-22's build. Floating-point results depend on the host's instruction set, so every build on
 a new machine is a new layout, and the margins in section Margins are sized for that.
 
 Model checking
