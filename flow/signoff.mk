@@ -87,7 +87,8 @@ signoff-checks:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) && echo "own checks: every check passed" \
 	  || { echo "own checks: some checks missed or could not run"; exit 1; }
 
-# Sign off both levels, then run the simulations of the netlists and the own checks. Every step
+# Sign off both levels, then run the simulations of the netlists and the own checks, and build the
+# hand-off views and read them back. Every step
 # runs even when an earlier one fails, so that one run shows all that is open. The sign-off runs
 # stand on lines of their own, because make -n executes every line that calls $(MAKE).
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/signoff.failed
@@ -99,6 +100,7 @@ signoff: mat_stage-final mat_top-final
 	signoff run signoff/mat_top.toml --out $(SIGNOFF_DIR)/mat_top || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k scan-sim four-state || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory signoff-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory views check-views || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: some checks failed"; exit 1; fi
 	@echo "signoff: every check passed"
 
