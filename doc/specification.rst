@@ -645,13 +645,10 @@ a first sample that resolves to the old value, the second flop and the edge that
    * - The ring side's synchronizer holds the flag, and the ring side acts: ``req`` falls, the pending
        command is cancelled, a held result is discarded, aborted is set
      - 2 × 2 ``ring_clk`` periods
-   * - Total: 3 × 0.889 ns + 4 × 10 ns
-     - 42.7 ns
 
 The 26-cycle header pipeline adds nothing, because every valid flop takes the reset at the same edge
 and no header has to drain. The core side need not still be in reset when it sees ``req`` low, since
-its flag holds until then. Rounded up to whole ring periods, ``core_rst_n`` must stay low for at least
-5 ``ring_clk`` periods (50 ns).
+its flag holds until then.
 
 .. list-table:: Ring reset
    :header-rows: 1
@@ -668,13 +665,30 @@ its flag holds until then. Rounded up to whole ring periods, ``core_rst_n`` must
    * - The core side's synchronizer holds the fallen ``req``, and the core side acts: it drops the
        command or ``ack``
      - 2 × 2 ``core_clk`` periods
-   * - Total: 3 × 10 ns + 4 × 0.889 ns
+
+The acknowledge synchronizers have no reset. They take the true ``ack`` during the four edges of the
+release, so a ring reset of at least its minimum length leaves every node free when it ends, and the
+first command to each node is taken normally.
+
+Each minimum length is the sum of its steps. The periods of the two clocks are counted apart, so the
+formulas hold at any ratio of the clocks. The example is the sign-off's 0.889 ns and 10 ns.
+
+.. list-table:: Minimum lengths
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - Minimum length
+     - At 0.889 ns and 10 ns
+   * - ``core_rst_n``
+     - 3 ``core_clk`` periods + 4 ``ring_clk`` periods
+     - 42.7 ns
+   * - ``ring_rst_n``
+     - 3 ``ring_clk`` periods + 4 ``core_clk`` periods
      - 33.6 ns
 
-Rounded up to whole ring periods, ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` periods
-(40 ns). The acknowledge synchronizers have no reset. They take the true ``ack`` during the four edges
-of the release, so a ring reset of that length leaves every node free when it ends, and the first
-command to each node is taken normally.
+A longer reset is allowed. A host that times its resets in whole ``ring_clk`` periods at 10 ns can
+hold ``core_rst_n`` low for 5 periods (50 ns) and ``ring_rst_n`` for 4 (40 ns).
 
 Clocks
 ======
@@ -770,8 +784,8 @@ extracted wires of its routed database, with marks at SS and, for the early arri
   600 ps less the latest tap arrival at SS that the port budgets measured on the top, less 6 ps for
   flat timing and 23 ps for a new top layout (section Margins): 375.5 ps behind a tap at 195.5 ps.
   The low mark is 75 ps below it, and the early high mark is the latest early arrival of the
-  partition's own registers at FF in the same session (229.4 ps on stage-route-15's routed
-  database). The 544-bit delay registers, whose only hold margin is their clock to output, arrive
+  partition's own registers at FF, measured in the first ECO round and kept for the second (226.6 ps
+  in close-1). The 544-bit delay registers, whose only hold margin is their clock to output, arrive
   at up to 373.6 ps and keep their balance cells.
 - The top, in its ECO before the repairs: the H-tree's branch buffers take the tap trim's
   threshold voltages, every buffer of the register tree takes SLVT, and then, from the leaves up,

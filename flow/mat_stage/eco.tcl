@@ -165,14 +165,25 @@ set tap_margin 23.0
 set partition_span 75.0
 set clock_trim_high [expr {$insertion_limit - $tap_arrival_ss - $flat_margin - $tap_margin}]
 set clock_trim_low [expr {$clock_trim_high - $partition_span}]
-set register_early {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match ICG* $master] && ![string match fakeram* $master]} {
-    lappend register_early [trim_early_arrival $pin]
+# Measure the early high mark in the first round only and keep it for the second. Measured again
+# after the first round's trim it came 10.1 ps lower (216.5 ps against 226.6 ps in close-1), and each
+# round would lower it further.
+set marks_file $build_dir/clock_trim_marks.tcl
+if {$eco_from eq "5_2_route"} {
+  set register_early {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $master] && ![string match fakeram* $master]} {
+      lappend register_early [trim_early_arrival $pin]
+    }
   }
+  set clock_trim_high_early [tcl::mathfunc::max {*}$register_early]
+  set channel [open $marks_file w]
+  puts $channel "set clock_trim_high_early $clock_trim_high_early"
+  close $channel
+} else {
+  source $marks_file
 }
-set clock_trim_high_early [tcl::mathfunc::max {*}$register_early]
 puts [format "ECO: clock trim marks %.1f and %.1f ps at SS behind a tap at %.1f ps, early high mark %.1f ps at FF" \
   $clock_trim_high $clock_trim_low $tap_arrival_ss $clock_trim_high_early]
 lassign [trim_clock $block core_clk {clock_balance_* delaybuf_*} {fakeram*} BUFx6f_ASAP7_75t_SL \
