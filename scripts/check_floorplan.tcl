@@ -7,6 +7,7 @@ source flow/scripts/scan.tcl
 set targets(mat_stage) {
   utilization_pct 54.0
   utilization_tolerance 1.0
+  outline_um {131.328 248.400}
   aspect_min 1.8
   aspect_max 2.2
   top_layer M5
@@ -459,10 +460,14 @@ proc check_layers {block flow_top_layer} {
 
 # Partition targets
 proc check_mat_stage {floorplan placed} {
-  global utilization top_layer macro_halo lookup_master action_master pair_channel core_chains ring_chains
-  judge "flow settings" [expr {abs(100.0 * $utilization - [target utilization_pct]) < 1e-6 &&
+  global die_width die_height top_layer macro_halo lookup_master action_master pair_channel core_chains ring_chains
+  lassign [target outline_um] outline_width outline_height
+  set die [$floorplan getDieArea]
+  judge "flow settings" [expr {abs($die_width - $outline_width) < 1e-6 && abs($die_height - $outline_height) < 1e-6 &&
+      abs([to_um [$die dx]] - $outline_width) < 1e-6 && abs([to_um [$die dy]] - $outline_height) < 1e-6 &&
       [dict get [target chains] core_clk] == $core_chains && [dict get [target chains] ring_clk] == $ring_chains}] \
-    "utilization $utilization, chains $core_chains and $ring_chains"
+    [format "outline %.3f x %.3f um, die %.3f x %.3f um, chains %d and %d" $die_width $die_height \
+      [to_um [$die dx]] [to_um [$die dy]] $core_chains $ring_chains]
   check_utilization $floorplan
   check_aspect $placed
   check_keepouts $placed $macro_halo
