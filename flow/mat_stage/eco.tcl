@@ -128,7 +128,10 @@ proc buffer_far_inputs {block reach cell} {
     # Inside the core, a few rows in from the pin's edge
     set x [expr {min(max($x, [to_um [$core xMin]] + 2.0), [to_um [$core xMax]] - 2.0)}]
     set y [expr {min(max($y, [to_um [$core yMin]] + 2.0), [to_um [$core yMax]] - 2.0)}]
-    set name [$bterm getName]_pin_buffer
+    # Name the buffer without the bit's brackets. In close-1 vec_in_data[500]_pin_buffer_net, in the
+    # middle of a name, came out unescaped in the extracted parasitics, which the sign-off then read
+    # as no parasitics for the net.
+    set name [string map {[ _ ] _} [$bterm getName]]_pin_buffer
     insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
     puts [format "ECO: %s buffered at its pin, its farthest load %.1f um away" [$bterm getName] $far]
