@@ -157,16 +157,24 @@ $(STAGE_DIR)/5_4_eco.stamp: $(STAGE_DIR)/5_3_eco.odb FORCE
 $(STAGE_DIR)/5_4_eco.odb: $(STAGE_DIR)/5_4_eco.stamp
 	$(call eco_round,5_3_eco,5_4_eco)
 
+# The nets around the router's markers left after the ECO, routed again (flow/mat_stage/markers.tcl)
+$(STAGE_DIR)/5_4_markers.stamp: $(STAGE_DIR)/5_4_eco.odb FORCE
+	$(call content_stamp,$< $(STAGE_DIR)/reports/5_4_eco_drc.rpt flow/mat_stage/markers.tcl flow/scripts/eco.tcl $(STAGE_FILES),$(SETTINGS))
+
+$(STAGE_DIR)/5_4_markers.odb: $(STAGE_DIR)/5_4_markers.stamp
+	$(call openroad_stage,5_4_markers,flow/mat_stage/markers.tcl)
+	@cat $(STAGE_DIR)/reports/5_4_markers.rpt
+
 # Slew trim: the driver of each load still over the slew limit on the extracted wires of the last
 # round takes a faster threshold voltage, with no wire changed (flow/mat_stage/slew.tcl)
-$(STAGE_DIR)/5_5_slew.stamp: $(STAGE_DIR)/5_4_eco.odb FORCE
+$(STAGE_DIR)/5_5_slew.stamp: $(STAGE_DIR)/5_4_markers.odb FORCE
 	$(call content_stamp,$< flow/mat_stage/slew.tcl flow/scripts/extract.tcl $(MAT_STAGE_SDC) $(STAGE_FILES),$(SETTINGS))
 
 $(STAGE_DIR)/5_5_slew.odb: $(STAGE_DIR)/5_5_slew.stamp
-	@echo "mat_stage: 5_4_eco_extract"
-	@EXTRACT_FROM=$(STAGE_DIR)/5_4_eco.odb EXTRACT_TO=$(STAGE_DIR)/5_4_eco.spef \
-	  $(OPENROAD) -threads $(THREADS) -no_init -exit flow/scripts/extract.tcl > $(STAGE_LOGS)/5_4_eco_extract.log 2>&1 \
-	  || { tail -n 30 $(STAGE_LOGS)/5_4_eco_extract.log; echo "mat_stage: 5_4_eco_extract failed"; exit 1; }
+	@echo "mat_stage: 5_4_markers_extract"
+	@EXTRACT_FROM=$(STAGE_DIR)/5_4_markers.odb EXTRACT_TO=$(STAGE_DIR)/5_4_markers.spef \
+	  $(OPENROAD) -threads $(THREADS) -no_init -exit flow/scripts/extract.tcl > $(STAGE_LOGS)/5_4_markers_extract.log 2>&1 \
+	  || { tail -n 30 $(STAGE_LOGS)/5_4_markers_extract.log; echo "mat_stage: 5_4_markers_extract failed"; exit 1; }
 	$(call openroad_stage,5_5_slew,flow/mat_stage/slew.tcl)
 	@cat $(STAGE_DIR)/reports/5_5_slew.rpt
 
@@ -199,6 +207,7 @@ mat_stage-cts: $(STAGE_DIR)/4_cts.odb
 mat_stage-grt: $(STAGE_DIR)/5_1_grt.odb
 mat_stage-route: $(STAGE_DIR)/5_2_route.odb
 mat_stage-eco: $(STAGE_DIR)/5_4_eco.odb
+mat_stage-markers: $(STAGE_DIR)/5_4_markers.odb
 mat_stage-final: $(STAGE_DIR)/6_final.gds
 
 # Hold the placed design to the floorplan and scan targets
@@ -218,7 +227,7 @@ FORCE:
 
 .PHONY: FORCE mat_stage-synth mat_stage-floorplan mat_stage-pdn mat_stage-place mat_stage-check \
   mat_stage-early test-flow-cases mat_stage-cts \
-  mat_stage-grt mat_stage-route mat_stage-eco mat_stage-final
+  mat_stage-grt mat_stage-route mat_stage-eco mat_stage-markers mat_stage-final
 
 # Model checking of the ring handshake and the counter pipeline (outside CI)
 include model/model.mk

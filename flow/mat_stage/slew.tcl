@@ -17,11 +17,11 @@ set hold_floor 10
 # on the extracted wires a faster threshold voltage (RVT to LVT to SLVT). The flavours of a cell
 # share one footprint and one set of pins, so no wire changes, and the final stage writes the views.
 asap7_read_views {ss ff}
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_4_markers.odb
 set block [ord::get_db_block]
 asap7_set_routing $top_layer
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_4_eco.spef
+  read_spef -corner $corner $build_dir/5_4_markers.spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

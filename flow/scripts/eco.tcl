@@ -400,3 +400,66 @@ proc buffer_slow_loads {block limit cell min_loads prefix} {
   }
   return $inserted
 }
+
+# The markers of a detailed router's report: {layer x0 y0 x1 y1} in um
+proc router_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach {- x0 y0 x1 y1 layer} [regexp -all -inline \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $layer $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+
+# The routed signal nets whose global route passes within reach um of a marker
+proc nets_near_markers {block markers reach} {
+  set boxes [lmap marker $markers {
+    lassign $marker - x0 y0 x1 y1
+    list [to_dbu [expr {$x0 - $reach}]] [to_dbu [expr {$y0 - $reach}]] \
+      [to_dbu [expr {$x1 + $reach}]] [to_dbu [expr {$y1 + $reach}]]
+  }]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set near 0
+      foreach near_box $boxes {
+        lassign $near_box x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Route again the nets around the markers in the detailed router's report: the nets that a marker
+# names and every net whose global route passes within reach um of one, the reach doubling on each
+# of tries tries while markers remain. Returns a summary line.
+proc route_markers_again {block report prefix reach tries iterations} {
+  set markers [router_markers $report]
+  set summary "markers: [llength $markers] after the ECO"
+  for {set try 1} {[llength $markers] > 0 && $try <= $tries} {incr try} {
+    set names [lsort -unique [concat [eco_marked_nets $block $report] [nets_near_markers $block $markers $reach]]]
+    set unrouted [eco_unroute_nets $block $names]
+    puts "Markers: [llength $markers] left; routes of $unrouted nets within $reach um taken out: $names"
+    set report ${prefix}_$try.rpt
+    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+    set markers [expr {[detailed_route_num_drvs] > 0 ? [router_markers $report] : {}}]
+    append summary ", [llength $markers] after routing $unrouted nets within $reach um again"
+    set reach [expr {2 * $reach}]
+  }
+  return $summary
+}
