@@ -92,20 +92,38 @@ signoff-checks:
 # runs even when an earlier one fails, so that one run shows all that is open. The sign-off runs
 # stand on lines of their own, because make -n executes every line that calls $(MAKE).
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/signoff.failed
+SIGNOFF_STAGE_JOBS := 6
+SIGNOFF_TOP_JOBS := 12
 
-signoff: mat_stage-final mat_top-final
+# The partition is finished before the top starts, so that the top's abstract comes from the
+# partition's final database (the top's make file otherwise takes the partition as far as it has
+# come when make starts). The partition's sign-off then runs beside the top's build, each at its
+# pinned thread count, the top's build one step at a time.
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/mat_stage.toml --out $(SIGNOFF_DIR)/mat_stage || touch $(SIGNOFF_FAILED)
-	signoff run signoff/mat_top.toml --out $(SIGNOFF_DIR)/mat_top || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory mat_stage-final
+	$(MAKE) --no-print-directory -j 2 signoff-stage signoff-top-build
+	signoff run signoff/mat_top.toml --out $(SIGNOFF_DIR)/mat_top -j $(SIGNOFF_TOP_JOBS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k scan-sim four-state || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory signoff-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory views check-views || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: some checks failed"; exit 1; fi
 	@echo "signoff: every check passed"
 
+# The partition's sign-off, with its output in a log of its own while the top builds
+signoff-stage:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: mat_stage, output in $(SIGNOFF_DIR)/mat_stage.log"
+	@signoff run signoff/mat_stage.toml --out $(SIGNOFF_DIR)/mat_stage -j $(SIGNOFF_STAGE_JOBS) \
+	  > $(SIGNOFF_DIR)/mat_stage.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@grep -a 'SIGNOFF' $(SIGNOFF_DIR)/mat_stage.log || { echo "signoff: mat_stage gave no verdict"; touch $(SIGNOFF_FAILED); }
+
+signoff-top-build:
+	$(MAKE) --no-print-directory -j 1 mat_top-final TOP_ABSTRACT_FROM=$(SIGNOFF_STAGE_FINAL).odb
+
 # Show that the own checks stop on bad inputs
 test-check-cases: $(STAGE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	bash tests/cases/run_check_cases.sh $(STAGE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 
-.PHONY: flat-timing signoff signoff-checks test-check-cases view-compare $(OWN_CHECKS)
+.PHONY: flat-timing signoff signoff-stage signoff-top-build signoff-checks test-check-cases view-compare $(OWN_CHECKS)

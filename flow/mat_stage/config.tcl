@@ -22,6 +22,8 @@ set pair_channel 16.0
 set min_channel 14.0
 set action_channel 16.0
 set macro_halo 2.0
+# M2 obstruction along each SRAM's west and east edges, wider than a via pad's reach past its track
+set macro_edge_strip 0.054
 set tap_distance 25
 
 # Bitmap and key registers, as lookup and bit in the flattened flop names

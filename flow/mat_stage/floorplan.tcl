@@ -145,6 +145,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep vias off the M3 tracks nearest each SRAM's west and east edges. An SRAM obstructs M1 to M4
+# over its whole area, and a via on the last M3 track before its edge puts a 28 nm M2 pad 13 nm from
+# that obstruction, under the 18 nm spacing: in close-1 the detailed router left such a marker at
+# lookup 1's west edge through the ECO and through every try of the marker stage (markers-trial-1).
+# A routing obstruction on M2 in a strip along each edge keeps those vias out, and costs no wire that
+# reaches the SRAM, whose pins are all on M4.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach {left right} [list [expr {[$box xMin] - [to_dbu $macro_edge_strip]}] [$box xMin] \
+                               [$box xMax] [expr {[$box xMax] + [to_dbu $macro_edge_strip]}]] {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] $left [$box yMin] $right [$box yMax]
+    }
+  }
+}
+puts [format "M2 obstructions %.3f um wide along the west and east edges of the SRAMs" $macro_edge_strip]
+
 # Place pins quietly, since each pin snapped onto a track is otherwise reported
 suppress_message PPL 70
 
