@@ -16,43 +16,34 @@ notes in `doc/integration.rst`. Runs are recorded in `runs/runs.rst`.
 
 ## Status
 
-## Status
+The design is not signed off. The first closure run, close-1, ran `make signoff` from a clean
+checkout of commit `a41cfc5` with an empty build folder. Its partition ends **SIGNOFF FAIL** on two
+faults of the flow that this layout was the first to show, and neither has been run again since
+its fix:
 
-Both levels pass the sign-off command, and flat timing and every target that the project's own
-checks measure are met on the same builds. The partition, stage-route-15, is the one that
-`make signoff` built from a clean checkout, and ends **SIGNOFF PASS**. The top, top-route-22, ends
-**SIGNOFF PASS** on its views, with the flow of commit `dda18fb`. Flat timing meets setup and hold at
-SS and FF in both modes, with clock skew 79.7 ps at SS and 79.2 ps at FF against 100 ps, insertion
-delay 591.2 ps at SS against 600 ps and a tap spread of 4.5 ps against 15 ps. `signoff/pending` lists
-nothing.
+- The first ECO round buffered two vector inputs at their pins and named the buffer's net after the
+  port (`vec_in_data[500]_pin_buffer_net8434`). The extraction writes that name with its brackets
+  unescaped, so the sign-off's parasitics check finds four nets without parasitics and its power
+  and drop analysis stop. Commit `756b6b3` names such buffers without brackets.
+- The detailed router left one M2 spacing marker between a write-data net and lookup 1's SRAM
+  (routing fails). A stage that routes the nets around a leftover marker again
+  (`flow/mat_stage/markers.tcl`) moved the marker to a neighbouring net in its first try
+  (markers-trial-1), so this miss is still open.
 
-The design is not yet signed off by one whole run, though. The build from a clean checkout
-(stage-route-15 by `make signoff` at commit `51c68c3`, whose build folder then served a clean
-checkout of commit `82dde1d`, where `make signoff` built top-route-21) passed the command at both
-levels and the netlist simulations, but missed flat hold at SS by 2.2 ps at the egress column, so it
-ended "signoff: some checks failed". The partition's SS view gives the hold of
-its outputs about 5.4 ps later than flat timing does. Commit `dda18fb` added a trim that gives the
-egress column's clock leaves a faster flavour, and top-route-22 is `make` run again from the tap
-trim stage on top-route-21's database, with its own whole sign-off, flat timing, own checks and
-netlist simulations. A new run from a clean checkout builds a new layout, since the clock tree
-stage's detailed placement gave a slightly different result on identical inputs (stage-route-15).
+Every other check of the partition passes in close-1: setup +8.03 ps at SS, hold +1.36 ps at FF,
+port skew 19.4 ps, clock slew 40.7 ps, 30 of 30 mutants and 20 of 20 in control, drc, lvs, equiv,
+bench and gate simulation, and the new goal on the outline (32,622 um2). The top's build had reached
+its ECO's detailed route when the machine stopped, and nothing of the top was signed off in close-1.
 
-The partition: stage-route-15 was built by `make signoff` from a clean checkout of commit `51c68c3`,
-whose partition flow is that of this commit. Its whole `signoff` run (`--record`) ends SIGNOFF PASS:
-setup +8.81 ps at SS (at an output; +12.35 ps elsewhere, from a vector input), hold +3.02 ps at FF, both modes, no
-pin over the 320 ps slew limit, no router marker, drc and lvs clean, 66.40 mW and 0.74% static drop.
+The second closure run, close-2, is `make signoff` from a clean checkout of commit `f4effc7`, which
+adds an M2 obstruction along each SRAM's west and east edges against the marker above and finishes
+the partition before the top reads its abstract.
 
-The top: top-route-22 carries, after its ECO, two hold trims that change only threshold voltages
-(`flow/scripts/hold_trim.tcl`). Registers that launch hold paths under 6 ps take a slower flavour,
-since the ECO's detailed route moves clock wires and took up to 9.6 ps of the repair's margin in
-top-route-20, and the clock leaves of registers that a partition feeds with less than 12 ps take a
-faster one. Its whole `signoff` run (`--record`) ends SIGNOFF PASS with 29 checks passed: setup +7.06 ps at SS
-(u_stage1's match hit into u_packet_bank1), hold +6.04 ps at FF and +7.34 ps at SS,
-both modes, on the partition's views; static drop 0.70% on VDD and 0.75% on VSS; port skew 15.6 ps at SS; drc,
-lvs, routing, power and levels, which reads the partition's SIGNOFF PASS.
-
-Flat timing: the worst setup is +9.6 ps at SS (u_stage1's match hit into u_packet_bank1), the worst hold +7.3 ps at SS (the egress column) and
-+1.2 ps at FF (the ingress column into u_stage0's key registers).
+The table below is therefore still that of the last pair of builds that each signed off: the
+partition stage-route-15, built by `make signoff` from a clean checkout of commit `51c68c3`, and the
+top top-route-22, built by `make` with the flow of commit `dda18fb` on stage-route-15's views. Both end
+**SIGNOFF PASS**, and flat timing and every own check passed on them, but they were pieced together
+from two checkouts and a restart from the tap trim stage, so they do not sign off the design.
 
 <img src="runs/pictures/mat_top_route_22.png" alt="mat_top routed, top-route-22" width="480">
 
@@ -83,62 +74,66 @@ Flat timing: the worst setup is +9.6 ps at SS (u_stage1's match hit into u_packe
 | Cells | about 24,000 a partition, 13,000 top, 110,000 in all | 25,939 a partition and 24,879 top (as `check_slvt` counts them) | stage-route-15, top-route-22 |
 | SRAMs | 44 at the planned eight lookups | 52 at `LOOKUPS` = 10 | first-synthesis |
 
-Figures come from the runs named in `runs/runs.rst`: the partition's from stage-route-15 and its
-sign-off run `signoff run signoff/mat_stage.toml --record -j 5`; the top's from top-route-22, built by
-`make` with the flow of commit `dda18fb` on stage-route-15's views, its whole sign-off run
-(`signoff run signoff/mat_top.toml --record -j 12`), flat timing (`make flat-timing`), the own checks
-(`make signoff-checks`) and `make scan-sim four-state` on both final netlists. Flow reports are the
-flow's own, at SS with 5% OCV and the specification's uncertainty; `signoff` is version 1.6d. The
-bench, coverage and mutant figures are from `signoff` on the RTL of commit `301427a`, which is
-unchanged since.
+Figures in the table come from the runs named in `runs/runs.rst`: the partition's from
+stage-route-15 and its sign-off run `signoff run signoff/mat_stage.toml --record -j 5`; the top's from
+top-route-22, built by `make` with the flow of commit `dda18fb` on stage-route-15's views, its whole
+sign-off run (`signoff run signoff/mat_top.toml --record -j 12`), flat timing (`make flat-timing`),
+the own checks (`make signoff-checks`) and `make scan-sim four-state` on both final netlists. The
+close-1 figures in the text come from that run's own reports. `signoff` is version 1.6d. The bench,
+coverage and mutant figures of the table are from the RTL of commit `301427a`; close-1's are from the
+RTL of commit `0c1edd2`.
 
 RTL freeze: the RTL of commit `95f1cab` was frozen. Commit `301427a` changed it for two reasons from
 the report of top-route-3: the counter results are now collected per stage, and each partition has
-its own reset registers. The RTL has not changed since. A later RTL change needs a reason from a
-report, a review or a failing test. Coverage runs in CI.
+its own reset registers. Commit `0c1edd2` changed one condition for a reason from crossing-probe-1:
+the ring nodes' core side copies the ring command only outside a core reset, where before it also
+loaded at the first edge of a core reset. A later RTL change needs a reason from a report, a review
+or a failing test. Coverage runs in CI.
 
 Closed: the specification, interface and review documents, the review repeated at ten lookups; the
 reference model and the self-checking testbench; the model checking of the ring handshake and the
 counter pipeline (`make model`); the RTL of both levels at full size; constraints by mode; the flow
-from synthesis to GDS at both levels, with scan flops swapped in and chains stitched by location,
-the H-tree laid by `flow/mat_top/htree.tcl` on every build, the partition's tree balanced branch by
-branch, and port budgets derived from the tree (`scripts/port_budgets.tcl`); the timing ECO of each
-level on the routed database, on parasitics extracted in a session of their own, keeping every
-unchanged route, with the clock trims of both levels and the top's hold trims; the partition's GDS,
-abstract and timing views (one session a corner, without the port drivers); the sign-off of both
-levels, SIGNOFF PASS (stage-route-15, top-route-22); flat timing across both levels at SS and FF in
-both modes, the tap spread, clock skew and insertion delay, hold-buffer share at both levels, SLVT
-share, partition outline and channel widths (own checks, top-route-22); the scan shift simulation of
-every chain of both levels on their final netlists and the four-state simulation
-(`make scan-sim four-state`, top-route-22); the own checks and flat timing script exist and each
-fails on a bad input (`make test-check-cases`).
+from synthesis to GDS at both levels on the outlines fixed at freeze, with scan flops swapped in and
+chains stitched by location, the H-tree laid by `flow/mat_top/htree.tcl` on every build, the
+partition's tree balanced branch by branch, and port budgets derived from the tree with the clock
+slew at the taps (`scripts/port_budgets.tcl`); the timing ECO of each level on the routed database,
+with clock trim marks that follow the measured arrivals; the partition's views at the delivered
+clock slew, read by the top with the derates that view-probe-1 measured against flat timing; the
+hand-off views (`make views`, read back by `make check-views`); flat timing with each boundary's
+worst paths, the views' boundary timing beside it, and the budgets' tree check (`check-budgets`);
+the own checks and flat timing script, each seen to fail on a bad input (`make test-check-cases`,
+`make test-views-cases`).
 
 Open:
 
-- One whole `make signoff` run from a clean checkout that passes everything. The last build from a
-  clean checkout (top-route-21) missed flat hold at SS by 2.2 ps before the capture leaf trim.
-- Thin margins: flat hold +1.2 ps at FF at the ingress column, which the top reads only through the
-  partition's input view; the top's setup +7.06 ps; the insertion 8.8 ps under its limit. The
-  partition's views read the hold of its outputs about 5.4 ps later than flat timing does
-  (top-route-21). They assume 160 ps of slew at the clock pin, and the H-tree delivers about 129 ps
-  at SS, which may be the cause. Writing the views with the measured slew changes the top's
-  configuration and rebuilds the top from synthesis, and has not been run.
-- The trim marks are fixed numbers: the partition's count on the H-tree's tap arrival of about
-  210 ps at SS, and the top's on the partitions' span, so a change to either moves them.
-- The core side's copy of the ring command register also loads at the first edge of a core reset, if
-  the request is seen then (crossing-probe-1). The copy is used only while `cmd_valid` is high, so
-  nothing differs at the ports, but loading it only outside reset would be the stricter design. It
-  needs an RTL change and a new build of both levels, and has not been made.
+- One whole `make signoff` from a clean checkout that passes everything. close-1 failed at the
+  partition, as above; the name fix and the marker stage are in the flow and have not been run in a
+  whole build. A whole build takes about five hours on this machine.
+- The M2 spacing marker at lookup 1's SRAM, which rerouting the nearby nets moved but did not remove
+  (markers-trial-1). The obstruction that keeps vias off the last M3 track before each SRAM's edge is
+  first built in close-2.
+- Thin margins in close-1's partition: hold +1.36 ps at FF at an output, +1.55 ps inside, after the
+  second ECO round's repair stopped at +0.9 ps on the routed wires (RSZ-0064).
+- The flow repeats exactly on one machine but not across machines (repeat-probe-1), so each build is
+  a new layout; the specification, section Margins, sizes the margins for that from the spread
+  between earlier layouts, and close-1 is the first layout built with them.
+- Release 1.0 has not been made (below).
 - One mutant survives at the top (opcode bit 0 stuck at 0 in the top node's core-side copy), which
-  the sign-off command's proof did not decide within its time limit, and one in the partition's run
-  (`take_command` inverted as the load condition of `core_index`, so that the copy follows the
-  command register in every cycle but the one that takes the command). A checker bound inside the
-  ring nodes catches the second in every bench run (crossing-probe-1), but the sign-off command
-  rejects a bench that reaches inside the design, and at the ports the mutant changes nothing. The
-  first cannot be seen at the ports either: at the top node only a read request (opcode 0x02) and a
-  counter clear (0x04) start the handshake whose request loads the copy, both with bit 0 at 0, and
-  the counter access reads the copy only to compare it with the clear opcode. Neither has a test
-  at the ports that kills it.
+  the sign-off command's proof did not decide within its time limit. At the top node only a read
+  request (opcode 0x02) and a counter clear (0x04) start the handshake whose request loads the copy,
+  both with bit 0 at 0, and the counter access reads the copy only to compare it with the clear
+  opcode, so no test at the ports can kill it. The partition's earlier survivor (`take_command`
+  inverted as the load condition of `core_index`) was not drawn from the changed RTL in close-1,
+  whose 30 mutants were all caught; it is not shown to be caught.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs a `make signoff` from a clean checkout of the release commit
+that ends "signoff: every check passed", and `signoff run --release` at both levels on its results.
+The flow of this commit builds the hand-off views in that run (`make views`, then `make check-views`);
+the integration notes (`doc/integration.rst`) describe each view, the hand-off scripts, the clocks,
+budgets, resets and power grid that the chip meets, and every weakness. Their figures are those of
+top-route-22 until the release run.
 
 ## Tools
 
@@ -152,7 +147,8 @@ compiler.
     make -j 4 ci              # the test command: bench, coverage, mutants, partition through placement, early sign-off
     make mat_stage-final      # partition to GDS, netlist and parasitics
     make mat_top-final        # top to GDS, on the abstract of the finished partition
-    make signoff              # both levels, sign-off runs, netlist simulations, flat timing and own checks
+    make signoff              # both levels, sign-off runs, netlist simulations, flat timing, own checks and views
+    make views check-views    # hand-off views of the final databases, read back
     make model                # model checking of the ring handshake and counter pipeline
 
 `build/` holds every product and is not committed. The stages rebuild when the content of their inputs
