@@ -1327,3 +1327,96 @@ The core side's reset flag holds until the core side has seen ``req`` low, the h
 write with a poll and resends the last accepted command after a ring reset, each reset spans two
 synchronizer delays of the other side, and the indication wins over an acknowledge seen at the same
 edge.
+
+Testbench
+=========
+
+The self-checking testbench (``tb/mat_tb.sv``) drives ``mat_top`` at its ports only, and the reference
+model (``model/mat_model_pkg.sv``) predicts every output from this specification and the interface.
+The model checks each header that leaves ``hdr_out`` and the edge at which it leaves, each byte on
+``ring_out`` with the statuses that its node may write, and each counter read against its count.
+Where the outcome is free, as for a command that a reset cancels or a status at the edge of a busy
+period, the model takes any allowed outcome and follows the one seen. The partition has no bench of
+its own and is tested as the four stages of the top. Each run prints its progress and ends with BENCH
+PASS or BENCH FAIL, and the sign-off command runs the twelve runs below on both levels
+(``signoff run signoff/mat_top.toml --only bench``).
+
+The bench holds every reset after power-up at exactly its minimum length from section Minimum lengths,
+computed from the clock periods of the run. The ring clock runs at 2.3 ns, at 1 ns in the two steered
+runs (``+test=match`` and ``+test=update``) and at ``+ring_ns`` where a run gives it. With ``core_clk``
+at 0.889 ns and the ring at 2.3 ns, a core reset lasts 11.867 ns and a ring reset 10.456 ns.
+Both edges of every reset stay at least 80 ps from each clock edge, or an eighth of the shorter
+period if that is less, so the edge at which a reset takes hold is known. The bench also measures both
+periods at the clock ports and fails a run in which either reset is released before its minimum for
+those periods, so you can't shorten a reset by accident. The last lines of a run give how many
+releases of each reset were at the minimum.
+
+A transfer between the clocks is the handshake of one command, from the edge at which its node takes
+the status byte to the edge at which the ring side sees ``ack`` fall. In ``+test=reset_min`` a core
+reset, and both resets from one start, are asserted in each core cycle from nine before the status
+byte to 29 after it, and take hold three core edges later. A ring reset alone takes hold at each ring
+edge from 0 to 14 after the status byte, with the status byte in each quarter of its core cycle. Both
+spans reach six ring periods and fourteen core periods past the status byte, which covers the four
+synchronizer delays of the handshake (at most three edges each) and the command itself. Each step is
+run on a stage node (a mask write) and on the top node (a counter read or clear).
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Run
+     - What it exercises
+     - How it checks
+   * - ``+test=workload``
+     - Full rate for 4,000 cycles, with counter reads and clears in the background
+     - Headers against the model. One header leaves in each cycle, the latency is 26 cycles for
+       all of them, and the counters are read and checked at the end.
+   * - ``+test=match``
+     - Rules, actions and tag chains, with the byte selects steered over every byte, a lookup word
+       rewritten to clear a bit, and rules disabled and enabled again
+     - Every header against the model. Nine tenths of the steered requests must be served.
+   * - ``+test=update``
+     - Table writes and select moves in mid-traffic. At full rate a lookup write waits, a second
+       command to its node gets busy and a counter read at the top is served.
+     - Every header and status against the model, with the expected busy and accepted statuses
+       checked by the bench
+   * - ``+test=counters``
+     - Every pattern of hit, miss and bubble over four cycles, hits on one rule at distances one to
+       five, and reads and clears in mid-traffic
+     - Each counter read against the model's count
+   * - ``+test=counter_reset``
+     - A core reset with full counters, after which only one bank's word is read or cleared
+     - Both words of the rule are read and checked against the model's count
+   * - ``+test=ring_errors``
+     - Undefined opcodes, short and long commands, commands that name no node, an abandoned
+       command, stray bytes, and a bad command at a node whose write waits
+     - The expected error, busy or unchanged byte for each command
+   * - ``+test=ring_reset``
+     - A ring reset alone in each of 16 ring cycles after a write's status byte, four with bytes on
+       the ring and a poll in the first ring cycle after the reset, four in mid-traffic with commands
+       in flight to two stages and the top. Then the top node's request is dropped before each core
+       edge from 2 to 20 of a counter read, with and without a hit that holds the read back.
+     - The first byte after the reset is carried and the poll accepted. A different command right
+       after the reset must be accepted, and the counters are read and checked at the end.
+   * - ``+test=core_reset``
+     - A core reset alone at each of 24 core cycles after a counter read's status byte, and with a
+       write waiting at full rate. Two resets in mid-traffic have a header in the first cycle after
+       the reset and a poll that reaches its node in the first ring cycle after the busy period, and
+       four have commands in flight to every node.
+     - The header driven for the last edge in reset is dropped and the next one taken. The poll is
+       not busy, the cancelled write gets aborted, and a read return after the reset gets error.
+   * - ``+test=reset_min``
+     - Each reset alone and both together in each cycle of a transfer, as described above, and
+       then 24 resets of a random kind (core, ring, both from one start, both overlapping) at a
+       random phase, each from a random state of traffic and commands in flight
+     - In the first part, the first header, ring byte or command after each reset is taken.
+       Commands that a reset may have cut or cancelled are sent again and must be accepted, each
+       node answers a poll, and the counters are read and checked at the end.
+   * - ``+test=real_clocks +ring_ns=10``
+     - The ring clock at the 10 ns of ``func``, with traffic, table writes and counter access, then
+       a ring reset and a core reset
+     - Every header, status and counter read against the model
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - A seeded mix of rates, gaps in ring commands, table writes, counter access, resets and bad
+       opcodes
+     - Every header, status and counter read against the model

@@ -199,6 +199,7 @@ package mat_model_pkg;
     longint cancel_min;
     longint cancel_max;
     longint done_m;
+    bit reset_clear;
 
     function new(int key, bitmap_t value, bit known);
       this.key = key;
@@ -210,6 +211,7 @@ package mat_model_pkg;
       cancel_min = NEVER;
       cancel_max = NEVER;
       done_m = NEVER;
+      reset_clear = 0;
     endfunction
 
     // Ingress edge of the bubble in which the write executes, bounded (slot kinds)
@@ -614,13 +616,17 @@ package mat_model_pkg;
       while (zeros[bank][rule].size() > 4) void'(zeros[bank][rule].pop_front());
     endfunction
 
-    function void reset_all(longint cycle_lo, longint cycle_hi);
+    // A read from keep_from on counts the hits from the last zeroing before it, so older hits go
+    function void reset_all(longint cycle_lo, longint cycle_hi, longint keep_from);
+      longint prune_before;
       for (int b = 0; b < BANKS; b++)
         for (int r = 0; r < RULES; r++) begin
+          prune_before = -1;
+          foreach (zeros[b][r][i]) if (zeros[b][r][i].c_max < keep_from && !zeros[b][r][i].maybe) prune_before = zeros[b][r][i].c_min;
           close_zero(b, r, cycle_hi);
           add_zero(b, r, cycle_lo, cycle_hi, cycle_hi, 0, 0);
-          // Hits before the reset can never be read again
-          while (hits[b][r].size() > 0 && hits[b][r][0].cycle < cycle_lo - 64) void'(hits[b][r].pop_front());
+          if (prune_before >= 0)
+            while (hits[b][r].size() > 0 && hits[b][r][0].cycle < prune_before - 64) void'(hits[b][r].pop_front());
         end
     endfunction
 
@@ -796,9 +802,12 @@ package mat_model_pkg;
     longint held_c_min;
     longint held_c_max;
     longint held_ring_hi;
+    // A command cancelled by a core reset keeps the ring side pending until it sees the flag
+    longint busy_until;
 
     function new(int node);
       this.node = node;
+      busy_until = -1;
       pending = 0;
       aborted = TRI_NO;
       held = TRI_NO;
@@ -869,6 +878,10 @@ package mat_model_pkg;
     longint ring_assert_cycle;
     longint ring_cancel_min;
     longint ring_cancel_max;
+    // Top node's held result as it stood before each recent reset, seen by a read return whose
+    // status byte passed the node before that reset reached the ring side
+    mat_node_model held_before[$];
+    longint held_kept_until[$];
     // Ring byte stream, indexed by the ring cycle in which a byte is driven
     bit ring_valid_in[longint];
     bit ring_first_in[longint];
@@ -926,6 +939,7 @@ package mat_model_pkg;
       core_reset_assert_cycle = c;
       core_reset_assert_ps = t;
       core_accept_from = NEVER;
+      save_held(t, flag_set_ps() + margin.flag_ring * time_base.ring_period);
       // Every valid flop is reset at the same edge: only headers already in the egress register leave
       foreach (headers[m])
         if (m + LATENCY - 1 >= c + margin.core_assert && headers[m].valid) begin
@@ -947,14 +961,28 @@ package mat_model_pkg;
       for (int k = 0; k < STAGES; k++) begin
         ev = new(mat_stage_model::key_of(TABLE_MASK, 0), 0, 1);
         ev.boundary = core_accept_from;
+        ev.reset_clear = 1;
         stages[k].events.push_back(ev);
         for (int l = 0; l < LOOKUPS - 1; l++) begin
           ev = new(mat_stage_model::key_of(TABLE_SELECT, l), 0, 1);
           ev.boundary = core_accept_from;
+          ev.reset_clear = 1;
           stages[k].events.push_back(ev);
         end
       end
-      counters.reset_all(core_reset_assert_cycle, core_accept_from + 2);
+      counters.reset_all(core_reset_assert_cycle, core_accept_from + 2, oldest_read(core_reset_assert_cycle));
+    endfunction
+
+    // Earliest core edge at which a read that is still to be checked may have run, since a read
+    // that ran before a core reset can return its value after it
+    function longint oldest_read(longint c);
+      longint oldest;
+      oldest = c;
+      foreach (read_checks[i]) if (read_checks[i].c_min < oldest) oldest = read_checks[i].c_min;
+      if (nodes[STAGES].held != TRI_NO && nodes[STAGES].held_c_min < oldest) oldest = nodes[STAGES].held_c_min;
+      foreach (held_before[i])
+        if (held_before[i].held != TRI_NO && held_before[i].held_c_min < oldest) oldest = held_before[i].held_c_min;
+      return oldest;
     endfunction
 
     // Core edge at which the core-side reset flag rises or falls
@@ -976,6 +1004,7 @@ package mat_model_pkg;
       // Aborted indication for the next command
       if (node.pending) begin
         flag_late = time_base.core_time(c + margin.core_assert) + margin.flag_ring * time_base.ring_period;
+        if (flag_late > node.busy_until) node.busy_until = flag_late;
         if (definitely_pending(n, flag_late)) node.aborted = TRI_YES;
         else if (maybe_pending(n, t)) node.aborted = (node.aborted == TRI_YES) ? TRI_YES : TRI_MAYBE;
         if (node.pending_event != null && !node.pending_event.cancelled) begin
@@ -999,6 +1028,7 @@ package mat_model_pkg;
       ring_assert_cycle = time_base.ring_cycle(t);
       ring_take_from = NEVER;
       t_late = time_base.ring_time(ring_assert_cycle + margin.ring_assert);
+      save_held(t, t_late);
       ring_cancel_min = time_base.core_cycle(t) + 1;
       ring_cancel_max = time_base.core_cycle(t_late) + 4;
       // Bytes that have not reached ring_out by the reset edge are dropped
@@ -1011,13 +1041,12 @@ package mat_model_pkg;
           end
         end
       end
-      if (open_command != null && !open_command.lost) begin
-        open_command.lost = 1;
-        lost_command(open_command);
-      end
+      // The command on its way in can't reach ring_out any more, but its node may still take it
+      if (open_command != null) open_command.lost = 1;
       for (int n = 0; n < RING_NODES; n++) begin
         node = nodes[n];
         if (node.pending) begin
+          if (t_late > node.busy_until) node.busy_until = t_late;
           if (node.pending_event != null && !node.pending_event.cancelled) begin
             node.pending_event.cancelled = 1;
             node.pending_event.cancel_min = ring_cancel_min;
@@ -1031,7 +1060,43 @@ package mat_model_pkg;
         node.aborted = TRI_NO;
         node.held = TRI_NO;
       end
-      open_command = null;
+    endfunction
+
+    // Keep the held result for read returns already on their way
+    function void save_held(longint t, longint kept_until);
+      mat_node_model node;
+      mat_node_model copy;
+      while (held_before.size() > 0 && held_kept_until[0] + 64 * time_base.ring_period < t) begin
+        void'(held_before.pop_front());
+        void'(held_kept_until.pop_front());
+      end
+      node = nodes[STAGES];
+      copy = new(STAGES);
+      copy.held = node.held;
+      copy.held_bank = node.held_bank;
+      copy.held_rule = node.held_rule;
+      copy.held_value_known = node.held_value_known;
+      copy.held_value = node.held_value;
+      copy.held_c_min = node.held_c_min;
+      copy.held_c_max = node.held_c_max;
+      copy.held_ring_hi = node.held_ring_hi;
+      held_before.push_back(copy);
+      held_kept_until.push_back(kept_until);
+    endfunction
+
+    // Top node as a status byte at ts saw it: before the first reset that had not yet reached the
+    // ring side, unless a later reset had already discarded the result
+    function mat_node_model held_view(longint ts);
+      mat_node_model view;
+      view = nodes[STAGES];
+      foreach (held_before[i]) begin
+        if (ts >= held_kept_until[i]) continue;
+        view = held_before[i];
+        for (int j = i + 1; j < held_before.size(); j++)
+          if (held_kept_until[j] <= ts) view = nodes[STAGES];
+        break;
+      end
+      return view;
     endfunction
 
     // A clear that a ring reset may have stopped
@@ -1352,8 +1417,10 @@ package mat_model_pkg;
     endfunction
 
     // How the top node treats a byte driven in ring cycle j: 0 dropped, 1 taken, 2 either
+    // The top node takes the byte at edge j + 1, and a ring reset holds from the third edge after
+    // its assertion: 3 taken by the nodes but cut before ring_out
     function int ring_take(longint j);
-      if (ring_in_reset) return 0;
+      if (ring_in_reset) return (j + 1 < ring_assert_cycle + margin.ring_assert) ? 3 : 0;
       if (ring_take_from != NEVER && j < ring_take_from) return 0;
       return 1;
     endfunction
@@ -1370,6 +1437,7 @@ package mat_model_pkg;
       take = ring_take(j);
       if (take == 0) begin
         ring_valid_in[j] = 0;
+        open_command = null;
         return null;
       end
       if (take == 2) return null;
@@ -1389,6 +1457,11 @@ package mat_model_pkg;
       if (last) begin
         command.status_ring = j;
         open_command = null;
+      end
+      if (take == 3) begin
+        ring_valid_in[j] = 0;
+        command.lost = 1;
+        if (last) lost_command(command);
       end
       return command;
     endfunction
@@ -1427,7 +1500,10 @@ package mat_model_pkg;
         fail($sformatf("ring cycle %0d: ring_out first/last %0d%0d, expected %0d%0d", j_out, first, last,
                        ring_first_in[j], ring_last_in[j]));
       if (command == null || command.node < 0 || command.lost) begin
-        if (data != ring_data_in[j])
+        // The top node may already have written the counter into a read return that a ring reset cut
+        if (data != ring_data_in[j]
+            && !(command != null && command.lost && command.node == STAGES && command.opcode() == OP_READ_RETURN
+                 && position >= 4 && position < 12))
           fail($sformatf("ring cycle %0d: ring_out_data 0x%02x, expected 0x%02x", j_out, data, ring_data_in[j]));
         if (command != null && command.status_ring == j && !command.lost) begin
           command.status = data;
@@ -1474,12 +1550,15 @@ package mat_model_pkg;
       bit busy_sure;
       bit legal;
       byte unsigned normal;
+      mat_node_model view;
       n = command.node;
       node = nodes[n];
       tf = node_time(command.first_ring, n);
       ts = node_time(command.status_ring, n);
+      view = node;
+      if (n == STAGES) view = held_view(ts);
       allowed = 0;
-      busy_maybe = maybe_pending(n, tf) || maybe_core_reset(tf) || maybe_core_reset(ts);
+      busy_maybe = maybe_pending(n, tf) || tf < node.busy_until || maybe_core_reset(tf) || maybe_core_reset(ts);
       busy_sure = definitely_pending(n, tf) || surely_core_reset(tf) || surely_core_reset(ts);
       if (busy_maybe) allowed[ST_BUSY] = 1;
       if (!busy_sure) begin
@@ -1488,12 +1567,12 @@ package mat_model_pkg;
         if (node.aborted != TRI_YES) begin
           if (!legal) allowed[ST_ERROR] = 1;
           else if (n == STAGES && command.opcode() == OP_READ_RETURN) begin
-            if (node.held == TRI_NO) allowed[ST_ERROR] = 1;
-            else if (node.held_bank != int'(command.table_id()) || node.held_rule != int'(command.index()))
+            if (view.held == TRI_NO) allowed[ST_ERROR] = 1;
+            else if (view.held_bank != int'(command.table_id()) || view.held_rule != int'(command.index()))
               allowed[ST_ERROR] = 1;
             else begin
               allowed[ST_ACCEPTED] = 1;
-              if (node.held == TRI_MAYBE) allowed[ST_ERROR] = 1;
+              if (view.held == TRI_MAYBE) allowed[ST_ERROR] = 1;
             end
           end else begin
             allowed[ST_ACCEPTED] = 1;
@@ -1523,14 +1602,15 @@ package mat_model_pkg;
       end
       if (command.status == ST_ERROR || command.status == ST_ACCEPTED) node.aborted = TRI_NO;
       if (command.status == ST_ERROR && n == STAGES && command.opcode() == OP_READ_RETURN)
-        node.held = (node.held == TRI_MAYBE) ? TRI_NO : node.held;
+        view.held = (view.held == TRI_MAYBE) ? TRI_NO : view.held;
       if (command.status != ST_ACCEPTED) return;
       if (command.opcode() == OP_POLL) return;
       accept(command, ts);
-      // A reset that came after the node took the command cancels it
-      if (core_reset_assert_ps > ts) cancel_pending_core(n, core_reset_assert_ps);
+      // A reset that takes hold after the node took the command cancels it, even if it was
+      // asserted before. A ring reset also clears the aborted indication that a core reset set.
+      if (core_reset_assert_ps >= 0 && ts < flag_set_ps()) cancel_pending_core(n, core_reset_assert_ps);
       else if (core_reset_assert_ps >= 0 && maybe_core_reset(ts)) accepted_near_reset(n, ts);
-      if (ring_reset_assert_ps > ts) begin
+      if (ring_reset_assert_ps >= 0 && ts < time_base.ring_time(ring_assert_cycle + margin.ring_assert)) begin
         if (nodes[n].pending_event != null && !nodes[n].pending_event.cancelled) begin
           nodes[n].pending_event.cancelled = 1;
           nodes[n].pending_event.cancel_min = ring_cancel_min;
@@ -1540,6 +1620,7 @@ package mat_model_pkg;
         nodes[n].pending = 0;
         nodes[n].pending_event = null;
         nodes[n].held = TRI_NO;
+        nodes[n].aborted = TRI_NO;
       end
     endfunction
 
@@ -1616,6 +1697,7 @@ package mat_model_pkg;
       longint c_req;
       byte unsigned table_id;
       int key;
+      int position;
       n = command.node;
       node = nodes[n];
       c = time_base.core_cycle(ts);
@@ -1630,7 +1712,14 @@ package mat_model_pkg;
       table_id = command.table_id();
       if (n < STAGES) begin
         ev = make_event(command, ts);
-        stages[n].events.push_back(ev);
+        // A status that returns after a core reset has ended comes from before it, so the change
+        // goes ahead of the reset's clearing of the mask and selects
+        position = stages[n].events.size();
+        if (core_reset_release_ps > ts)
+          foreach (stages[n].events[i])
+            if (stages[n].events[i].reset_clear && stages[n].events[i].boundary == core_accept_from && position > i)
+              position = i;
+        stages[n].events.insert(position, ev);
         node.pending_event = ev;
         return;
       end
@@ -1647,7 +1736,7 @@ package mat_model_pkg;
           node.held_ring_hi = NEVER;
         end
         OP_READ_RETURN: begin
-          read_returned(command);
+          read_returned(command, held_view(ts));
           node.pending = 0;
         end
         OP_CLEAR: begin
@@ -1659,10 +1748,8 @@ package mat_model_pkg;
       endcase
     endfunction
 
-    function void read_returned(mat_ring_command command);
-      mat_node_model node;
+    function void read_returned(mat_ring_command command, mat_node_model node);
       read_check_t check;
-      node = nodes[STAGES];
       if (node.held_value_known) begin
         if (command.read_data != node.held_value)
           fail($sformatf("%s: repeated read return 0x%016x, first gave 0x%016x", command.describe(),
@@ -1675,7 +1762,9 @@ package mat_model_pkg;
       check.rule = node.held_rule;
       check.c_min = node.held_c_min;
       check.c_max = node.held_c_max;
-      check.ring_hi = node.held_ring_hi;
+      // The result was held when the status byte passed, so the read ran before that edge
+      check.ring_hi = time_base.core_cycle(node_time(command.status_ring, STAGES));
+      if (node.held_ring_hi < check.ring_hi) check.ring_hi = node.held_ring_hi;
       check.value = command.read_data;
       check.command_id = command.id;
       read_checks.push_back(check);

@@ -1,6 +1,6 @@
 // Mirabilite-MAT top-level testbench
 
-`timescale 1ps/1ps
+`timescale 1ps/100fs
 
 module mat_tb;
 
@@ -122,6 +122,8 @@ module mat_tb;
     bit dropped;
     bit first_driven;
     int driven;
+    bit accepted;
+    int reset_count;
 
     function new(int node, byte unsigned bytes[$]);
       this.node = node;
@@ -135,6 +137,8 @@ module mat_tb;
       dropped = 0;
       first_driven = 0;
       driven = 0;
+      accepted = 0;
+      reset_count = 0;
     endfunction
   endclass
 
@@ -148,6 +152,12 @@ module mat_tb;
   ring_item_t ring_queue[$];
   bit outstanding[RING_NODES];
   int ring_gap_percent;
+  int resets_applied;
+  int background_running;
+  // Stage writes that no later command has confirmed, kept to be sent again after a reset
+  host_request write_log[$];
+  bit writers_on;
+  int writers_running;
   longint commands_sent;
   longint busy_seen;
 
@@ -158,6 +168,7 @@ module mat_tb;
 
   // Options and seed
   initial begin
+    $timeformat(-12, 0, "", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
@@ -191,6 +202,10 @@ module mat_tb;
     commands_sent = 0;
     busy_seen = 0;
     background_on = 0;
+    background_running = 0;
+    writers_on = 0;
+    writers_running = 0;
+    resets_applied = 0;
     rewriting = 0;
     updating = 0;
     foreach (outstanding[n]) outstanding[n] = 0;
@@ -212,10 +227,13 @@ module mat_tb;
     end
   end
 
+  // Start the ring clock half a picosecond after RING_T0. Core edges and every step of the bench fall
+  // on whole picoseconds, so no ring edge shares a time slot with them, and the order of two
+  // asynchronous edges is never left to the simulator.
   initial begin
     ring_clk = 0;
     wait (started);
-    #(RING_T0);
+    #(RING_T0 + 0.5);
     forever begin
       ring_clk = 1;
       #(ring_high);
@@ -226,6 +244,67 @@ module mat_tb;
 
   always @(posedge core_clk) core_edge++;
   always @(posedge ring_clk) ring_edge++;
+
+  // Reset length check
+  // The periods are measured at the clock ports, so the check does not share the figures that
+  // the bench uses to time its resets.
+  realtime core_rise;
+  realtime ring_rise;
+  realtime core_measured;
+  realtime ring_measured;
+  realtime core_reset_fall;
+  realtime ring_reset_fall;
+  int core_resets_held;
+  int core_resets_minimum;
+  int ring_resets_held;
+  int ring_resets_minimum;
+
+  initial begin
+    core_rise = -1.0;
+    ring_rise = -1.0;
+    core_measured = 0.0;
+    ring_measured = 0.0;
+    core_reset_fall = 0.0;
+    ring_reset_fall = 0.0;
+    core_resets_held = 0;
+    core_resets_minimum = 0;
+    ring_resets_held = 0;
+    ring_resets_minimum = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rise >= 0.0) core_measured = $realtime - core_rise;
+    core_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rise >= 0.0) ring_measured = $realtime - ring_rise;
+    ring_rise = $realtime;
+  end
+
+  always @(negedge core_rst_n) core_reset_fall = $realtime;
+  always @(negedge ring_rst_n) ring_reset_fall = $realtime;
+
+  // Compare each release with the minimum for the measured periods
+  always @(posedge core_rst_n) begin
+    realtime minimum;
+    minimum = 3 * core_measured + 4 * ring_measured;
+    core_resets_held++;
+    if ($realtime - core_reset_fall < minimum)
+      bench_fail($sformatf("core_rst_n held %.1f ps, under its minimum of %.1f ps", $realtime - core_reset_fall, minimum));
+    else if ($realtime - core_reset_fall < minimum + 0.05)
+      core_resets_minimum++;
+  end
+
+  always @(posedge ring_rst_n) begin
+    realtime minimum;
+    minimum = 3 * ring_measured + 4 * core_measured;
+    ring_resets_held++;
+    if ($realtime - ring_reset_fall < minimum)
+      bench_fail($sformatf("ring_rst_n held %.1f ps, under its minimum of %.1f ps", $realtime - ring_reset_fall, minimum));
+    else if ($realtime - ring_reset_fall < minimum + 0.05)
+      ring_resets_minimum++;
+  end
 
   // Header port: check what left, then drive the next
   always @(negedge core_clk) begin
@@ -549,73 +628,117 @@ module mat_tb;
   endtask
 
   // Resets, with both edges kept clear of every clock edge
+  // Keep 80 ps from every edge, less for a clock faster than 640 ps
   function automatic bit near_edge(longint t);
     longint phase;
+    longint margin;
+    margin = 80;
+    if (core_period / 8 < margin) margin = core_period / 8;
+    if (ring_period / 8 < margin) margin = ring_period / 8;
     phase = (t - CORE_T0) % core_period;
     if (phase < 0) phase += core_period;
-    if (phase < 80 || phase > core_period - 80) return 1;
+    if (phase < margin || phase > core_period - margin) return 1;
     phase = (t - RING_T0) % ring_period;
     if (phase < 0) phase += ring_period;
-    if (phase < 80 || phase > ring_period - 80) return 1;
+    if (phase < margin || phase > ring_period - margin) return 1;
     return 0;
   endfunction
 
-  function automatic longint clear_start(longint earliest, longint core_length, longint ring_length);
+  function automatic longint clear_start(longint earliest, longint offsets[$]);
     longint t;
+    bit near;
     t = earliest;
-    while (near_edge(t) || (core_length > 0 && near_edge(t + core_length)) || (ring_length > 0 && near_edge(t + ring_length)))
+    for (int i = 0; i < 100000; i++) begin
+      near = near_edge(t);
+      foreach (offsets[i]) if (near_edge(t + offsets[i])) near = 1;
+      if (!near) return t;
       t += 23;
-    return t;
+    end
+    bench_fail("no reset start keeps every reset edge clear of the clock edges");
+    return earliest;
+  endfunction
+
+  // First start from low to high whose reset edges all keep clear of the clock edges, or -1
+  function automatic longint clear_within(longint low, longint high, longint lengths[$]);
+    bit near;
+    for (longint t = low; t <= high; t += 7) begin
+      near = near_edge(t);
+      foreach (lengths[i]) if (near_edge(t + lengths[i])) near = 1;
+      if (!near) return t;
+    end
+    return -1;
+  endfunction
+
+  // The host stops sending at a ring reset. The top node still takes the bytes driven for the two
+  // edges before the reset holds, so those go out, and the rest are given up.
+  function automatic void flush_ring_queue();
+    int keep;
+    keep = ($time < time_base.ring_time(model.ring_assert_cycle) + ring_high) ? 2 : 1;
+    while (ring_queue.size() > keep) begin
+      if (ring_queue[keep].owner != null) ring_queue[keep].owner.dropped = 1;
+      ring_queue.delete(keep);
+    end
   endfunction
 
   // Assert core_rst_n for core_length ps and ring_rst_n for ring_length ps from one start (0: not that reset)
   task automatic reset_pulse(longint core_length, longint ring_length);
-    longint start;
-    longint finish;
-    start = clear_start($time, core_length, ring_length);
-    #(start - $time);
-    if (core_length > 0) begin
-      core_rst_n = 0;
-      model.core_reset_assert($time);
-    end
-    if (ring_length > 0) begin
-      ring_rst_n = 0;
-      model.ring_reset_assert($time);
-    end
-    if (core_length > 0 && ring_length > 0) begin
-      if (core_length < ring_length) begin
-        #(core_length);
-        core_rst_n = 1;
-        model.core_reset_release($time);
-        #(ring_length - core_length);
-        ring_rst_n = 1;
-        model.ring_reset_release($time);
-      end else begin
-        #(ring_length);
-        ring_rst_n = 1;
-        model.ring_reset_release($time);
-        if (core_length > ring_length) #(core_length - ring_length);
-        core_rst_n = 1;
-        model.core_reset_release($time);
-      end
-    end else if (core_length > 0) begin
-      #(core_length);
-      core_rst_n = 1;
-      model.core_reset_release($time);
-    end else begin
-      #(ring_length);
-      ring_rst_n = 1;
-      model.ring_reset_release($time);
-    end
-    finish = $time;
+    reset_overlap(0, core_length, 0, ring_length);
   endtask
 
+  // Assert core_rst_n core_delay ps and ring_rst_n ring_delay ps after one start
+  task automatic reset_overlap(longint core_delay, longint core_length, longint ring_delay, longint ring_length);
+    longint offsets[$];
+    longint at[4];
+    bit done[4];
+    longint start;
+    int next;
+    at[0] = core_delay;
+    at[1] = core_delay + core_length;
+    at[2] = ring_delay;
+    at[3] = ring_delay + ring_length;
+    done[0] = core_length <= 0;
+    done[1] = core_length <= 0;
+    done[2] = ring_length <= 0;
+    done[3] = ring_length <= 0;
+    for (int i = 0; i < 4; i++) if (!done[i]) offsets.push_back(at[i]);
+    start = clear_start($time, offsets);
+    forever begin
+      next = -1;
+      for (int i = 0; i < 4; i++) if (!done[i] && (next < 0 || at[i] < at[next])) next = i;
+      if (next < 0) break;
+      if (start + at[next] > $time) #(start + at[next] - $time);
+      case (next)
+        0: begin
+          core_rst_n = 0;
+          model.core_reset_assert($time);
+          resets_applied++;
+        end
+        1: begin
+          core_rst_n = 1;
+          model.core_reset_release($time);
+        end
+        2: begin
+          ring_rst_n = 0;
+          model.ring_reset_assert($time);
+          flush_ring_queue();
+          resets_applied++;
+        end
+        default: begin
+          ring_rst_n = 1;
+          model.ring_reset_release($time);
+        end
+      endcase
+      done[next] = 1;
+    end
+  endtask
+
+  // Minimum lengths of the specification, section Resets, for the clock periods of this run
   function automatic longint core_reset_min();
-    return 5 * ring_period;
+    return 3 * core_period + 4 * ring_period;
   endfunction
 
   function automatic longint ring_reset_min();
-    return 4 * ring_period;
+    return 3 * ring_period + 4 * core_period;
   endfunction
 
   // Return once the next byte driven is the first that the ring takes after a release
@@ -632,6 +755,7 @@ module mat_tb;
 
   // Power-up
   task automatic power_up();
+    longint no_offsets[$];
     core_rst_n = 0;
     ring_rst_n = 0;
     hdr_in_valid = 0;
@@ -640,7 +764,7 @@ module mat_tb;
     model.ring_reset_assert(0);
     wait (started);
     #(CORE_T0 + 12 * ring_period + 5 * core_period + 111);
-    #(clear_start($time, 0, 0) - $time);
+    #(clear_start($time, no_offsets) - $time);
     core_rst_n = 1;
     model.core_reset_release($time);
     ring_rst_n = 1;
@@ -658,6 +782,9 @@ module mat_tb;
     $display("mat_tb: headers sent %0d, checked %0d; commands sent %0d, statuses checked %0d, busy %0d; counter reads checked %0d",
              headers_sent, model.checked_headers, commands_sent, model.checked_statuses, busy_seen, model.checked_reads);
     $display("mat_tb: core cycles %0d, ring cycles %0d", core_edge, ring_edge);
+    $display("mat_tb: core_rst_n releases %0d, at its minimum of %.1f ps %0d; ring_rst_n releases %0d, at its minimum of %.1f ps %0d",
+             core_resets_held, 3 * core_measured + 4 * ring_measured, core_resets_minimum,
+             ring_resets_held, 3 * ring_measured + 4 * core_measured, ring_resets_minimum);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", total);
     $finish;
@@ -766,6 +893,7 @@ module mat_tb;
     byte unsigned status;
     int k;
     int rule;
+    background_running++;
     while (background_on) begin
       k = $urandom_range(STAGES - 1);
       rule = plan.stages[k].rules[$urandom_range(plan.stages[k].rules.size() - 1)];
@@ -773,6 +901,7 @@ module mat_tb;
       else read_counter(2 * k + $urandom_range(1), rule, value, status);
       ring_cycles(random_range(0, 20));
     end
+    background_running--;
   endtask
 
   // Move the selects of stage k over the bytes of its schedule, one write at a time
@@ -1499,7 +1628,7 @@ module mat_tb;
     // Bytes sent during the reset are dropped, and the first byte after it is carried
     for (int round = 0; round < 4; round++) begin
       fork
-        reset_pulse(0, ring_reset_min() + round * ring_period);
+        reset_pulse(0, ring_reset_min());
         begin
           while (!model.ring_in_reset) ring_align();
           command_counter(bytes, OP_READ_REQUEST, 0, 0);
@@ -1510,6 +1639,8 @@ module mat_tb;
       join
       ring_first_access();
     end
+    // Ring resets with commands in flight to both loaded stages and the top
+    reset_in_flight(1, 4, 4'b0101);
     // Ring reset that drops the top node's request before each core edge of its counter read
     traffic_percent = 0;
     core_cycles(LATENCY + 8);
@@ -1536,6 +1667,7 @@ module mat_tb;
     longint target;
     longint fall_edge;
     longint assert_time;
+    longint lengths[$];
     int rule;
     int bank;
     bit found;
@@ -1578,7 +1710,8 @@ module mat_tb;
       push_header(renumber(hit_header));
     end
     // Reset flops take the assertion at the third ring edge after it
-    assert_time = time_base.ring_time(fall_edge - 3) + ring_period / 2;
+    lengths.push_back(ring_reset_min());
+    assert_time = clear_start(time_base.ring_time(fall_edge - 3) + ring_period / 2, lengths);
     fork
       ring_send(request, status);
       begin
@@ -1594,8 +1727,9 @@ module mat_tb;
                        delayed ? " held back by a hit" : "", status_name(status)));
   endtask
 
-  // A junk byte for the last dropped edge and a poll for the first carried one
-  task automatic ring_first_access();
+  // A junk byte for the last dropped edge and a poll for the first carried one. With a core reset
+  // in the same window the node may still answer busy, and a second poll must then be accepted.
+  task automatic ring_first_access(bit core_too = 0);
     host_request junk;
     host_request request;
     byte unsigned bytes[$];
@@ -1620,7 +1754,246 @@ module mat_tb;
     outstanding[0] = 0;
     if (request.command == null || request.command.first_ring != model.ring_take_from)
       bench_fail("first access after a ring reset not in the first cycle");
+    if (status == ST_BUSY && core_too) poll(0, status);
     if (status != ST_ACCEPTED) bench_fail($sformatf("first command after a ring reset: status %s", status_name(status)));
+  endtask
+
+  // Poll node n so that its byte 0 reaches the node at the first ring edge more than three ring
+  // periods after core edge 5 of the core reset's release, where the interface ends the busy period
+  task automatic core_first_command(int n, longint length);
+    host_request request;
+    byte unsigned bytes[$];
+    byte unsigned status;
+    longint release_ps;
+    longint running;
+    longint first_edge;
+    longint drive;
+    while (!model.core_in_reset) ring_align();
+    release_ps = model.core_reset_assert_ps + length;
+    running = time_base.core_time(time_base.core_cycle(release_ps) + 5);
+    first_edge = time_base.ring_cycle(running + 3 * ring_period) + 1;
+    drive = first_edge - 1 - mat_model::position(n);
+    while (outstanding[n]) ring_align();
+    outstanding[n] = 1;
+    while (ring_edge + 1 < drive) ring_align();
+    if (ring_edge + 1 != drive || ring_queue.size() > 0) begin
+      bench_fail($sformatf("no room for a poll of node %0d in the first ring cycle after a core reset", n));
+      outstanding[n] = 0;
+      return;
+    end
+    bytes = {byte'(n), OP_POLL, 8'h00, 8'h00, ST_NONE};
+    request = new(n, bytes);
+    ring_send(request, status);
+    outstanding[n] = 0;
+    if (request.command == null || request.command.first_ring != drive)
+      bench_fail($sformatf("poll of node %0d not driven in ring cycle %0d", n, drive));
+    if (status == ST_BUSY)
+      bench_fail($sformatf("node %0d busy at ring edge %0d, more than three ring cycles after core edge 5 of the release",
+                           n, first_edge));
+  endtask
+
+  function automatic bit same_word(host_request a, host_request b);
+    return a.node == b.node && a.bytes[2] == b.bytes[2] && a.bytes[3] == b.bytes[3];
+  endfunction
+
+  // An accepted write completes the writes accepted before it since the last reset, and supersedes
+  // older writes of its word
+  function automatic void log_write(host_request entry, byte unsigned status);
+    int i;
+    entry.accepted = (status == ST_ACCEPTED);
+    entry.reset_count = resets_applied;
+    if (entry.accepted) begin
+      i = 0;
+      while (i < write_log.size()) begin
+        if (write_log[i].node == entry.node
+            && ((write_log[i].accepted && write_log[i].reset_count == resets_applied) || same_word(write_log[i], entry)))
+          write_log.delete(i);
+        else
+          i++;
+      end
+    end
+    write_log.push_back(entry);
+  endfunction
+
+  // Random writes to stage k that give up a busy command once the writers are told to stop
+  task automatic tolerant_writes(int k);
+    byte unsigned bytes[$];
+    byte unsigned status;
+    host_request request;
+    mat_stage_plan stage;
+    int lookup;
+    int address;
+    int rule;
+    int keys[$];
+    bitmap_t word;
+    bitmap_t mask;
+    stage = plan.stages[k];
+    writers_running++;
+    while (writers_on) begin
+      case ($urandom_range(3))
+        0, 1: begin
+          lookup = $urandom_range(LOOKUPS - 1);
+          keys.delete();
+          foreach (stage.lookup_words[lookup][a]) keys.push_back(a);
+          address = keys[$urandom_range(keys.size() - 1)];
+          word = stage.lookup_words[lookup][address];
+          foreach (stage.rules[i]) if ($urandom_range(3) == 0) word[stage.rules[i]] = ~word[stage.rules[i]];
+          stage.lookup_words[lookup][address] = word;
+          command_lookup(bytes, k, lookup, address, word);
+        end
+        2: begin
+          rule = stage.rules[$urandom_range(stage.rules.size() - 1)];
+          stage.actions[rule] = plan.random_action(k, rule);
+          command_action(bytes, k, rule, stage.actions[rule]);
+        end
+        default: begin
+          mask = stage.mask;
+          rule = stage.rules[$urandom_range(stage.rules.size() - 1)];
+          mask[rule] = ~mask[rule];
+          stage.mask = mask;
+          command_mask(bytes, k, mask);
+        end
+      endcase
+      while (outstanding[k]) @(negedge ring_clk);
+      outstanding[k] = 1;
+      forever begin
+        request = new(k, bytes);
+        ring_send(request, status);
+        if (status != ST_BUSY || !writers_on) break;
+        busy_seen++;
+        ring_cycles(random_range(1, 6));
+      end
+      outstanding[k] = 0;
+      request = new(k, bytes);
+      log_write(request, status);
+      ring_cycles(random_range(0, 8));
+    end
+    writers_running--;
+  endtask
+
+  // Send again every write of stage k that no later command confirmed, then reload what a core
+  // reset cleared, selects first and the mask last
+  task automatic settle_stage(int k, bit reload);
+    host_request entries[$];
+    byte unsigned bytes[$];
+    byte unsigned status;
+    foreach (write_log[i]) if (write_log[i].node == k) entries.push_back(write_log[i]);
+    foreach (entries[i]) begin
+      if (reload && entries[i].bytes[2] == TABLE_MASK) continue;
+      ring_command(k, entries[i].bytes, status, 1, 1);
+      if (status != ST_ACCEPTED)
+        bench_fail($sformatf("stage %0d: write sent again after a reset: status %s", k, status_name(status)));
+    end
+    if (reload) restore_stage(k);
+    bytes = {byte'(k), OP_POLL, 8'h00, 8'h00, ST_NONE};
+    ring_command(k, bytes, status, 1, 1);
+    if (status != ST_ACCEPTED) bench_fail($sformatf("stage %0d: poll after a reset: status %s", k, status_name(status)));
+  endtask
+
+  // A core reset sets every select to byte 0, and a mask write that straddles the reset can land
+  // after it. Headers carry a fixed byte 0 from here on, and every lookup holds a word for it.
+  task automatic cover_first_byte(int k);
+    byte unsigned values[$];
+    byte unsigned status;
+    bitmap_t word;
+    if (plan.position_values.exists(0)) values = plan.position_values[0];
+    else values.push_back(byte'(plan.fixed_first));
+    for (int l = 0; l < LOOKUPS - 1; l++) begin
+      foreach (values[i]) begin
+        if (plan.stages[k].lookup_words[l].exists(values[i])) continue;
+        word = {$urandom, $urandom, $urandom, $urandom};
+        write_lookup(k, l, values[i], word, status);
+        if (status != ST_ACCEPTED) bench_fail($sformatf("stage %0d: word for byte 0 in lookup %0d: status %s", k, l, status_name(status)));
+      end
+    end
+    // Confirm the last write before any reset can cancel it
+    poll(k, status);
+    if (status != ST_ACCEPTED) bench_fail($sformatf("stage %0d: poll after the words for byte 0: status %s", k, status_name(status)));
+  endtask
+
+  // Headers and commands to every loaded node, then a reset of minimum length at a random phase
+  // (mode 0 core, 1 ring, 2 both from one start, 3 both overlapping from different starts, -1 any)
+  task automatic reset_in_flight(int mode, int rounds, bit [3:0] which = 4'b1111);
+    int kind;
+    int in_flight;
+    longint lengths[$];
+    longint start;
+    longint gap;
+    string text;
+    // Leave bubbles for the lookup writes
+    traffic_percent = 80;
+    if (mode != 1) begin
+      if (plan.fixed_first < 0) plan.fixed_first = $urandom_range(255);
+      fork
+        if (which[0]) cover_first_byte(0);
+        if (which[1]) cover_first_byte(1);
+        if (which[2]) cover_first_byte(2);
+        if (which[3]) cover_first_byte(3);
+      join
+    end
+    for (int round = 0; round < rounds; round++) begin
+      traffic_percent = ($urandom_range(2) == 0) ? 100 : random_range(50, 95);
+      traffic_on = 1;
+      background_on = 1;
+      writers_on = 1;
+      fork
+        background_counters();
+        if (which[0]) tolerant_writes(0);
+        if (which[1]) tolerant_writes(1);
+        if (which[2]) tolerant_writes(2);
+        if (which[3]) tolerant_writes(3);
+      join_none
+      core_cycles(random_range(40, 240));
+      kind = (mode < 0) ? $urandom_range(3) : mode;
+      // Random phase, moved clear of the clock edges before the bench wakes there
+      lengths.delete();
+      lengths = {core_reset_min(), ring_reset_min(), core_reset_min() + ring_reset_min()};
+      start = clear_start($time + longint'($urandom_range(int'(ring_period) - 1)), lengths);
+      #(start - $time);
+      in_flight = 0;
+      foreach (outstanding[n]) in_flight += outstanding[n];
+      writers_on = 0;
+      background_on = 0;
+      case (kind)
+        0: begin
+          reset_pulse(core_reset_min(), 0);
+          text = "core reset";
+        end
+        1: begin
+          reset_pulse(0, ring_reset_min());
+          text = "ring reset";
+        end
+        2: begin
+          reset_pulse(core_reset_min(), ring_reset_min());
+          text = "both resets from one start";
+        end
+        default: begin
+          if ($urandom_range(1) == 0) begin
+            gap = longint'($urandom_range(int'(core_reset_min()) - 1));
+            reset_overlap(0, core_reset_min(), gap, ring_reset_min());
+            text = $sformatf("core reset, ring reset %0d ps later", gap);
+          end else begin
+            gap = longint'($urandom_range(int'(ring_reset_min()) - 1));
+            reset_overlap(gap, core_reset_min(), 0, ring_reset_min());
+            text = $sformatf("ring reset, core reset %0d ps later", gap);
+          end
+        end
+      endcase
+      // Let the commands in flight end, then repair what the reset cut
+      traffic_percent = 80;
+      while (writers_running > 0 || background_running > 0) @(negedge ring_clk);
+      if (kind != 1) wait_core_ready();
+      if (kind != 0) wait_ring_ready();
+      fork
+        if (which[0]) settle_stage(0, kind != 1);
+        if (which[1]) settle_stage(1, kind != 1);
+        if (which[2]) settle_stage(2, kind != 1);
+        if (which[3]) settle_stage(3, kind != 1);
+      join
+      write_log.delete();
+      progress($sformatf("round %0d: %s of minimum length, %0d of %0d nodes with a command in flight", round, text,
+                         in_flight, RING_NODES));
+    end
   endtask
 
   // Header driven for the first edge that takes one, and one for the edge before
@@ -1702,58 +2075,135 @@ module mat_tb;
       core_cycles(200);
       progress($sformatf("cancelled write round %0d checked against the old word", round));
     end
-    // Core resets in mid-traffic, with a header in the first cycle after each
+    // Core resets in mid-traffic, with a header and a command in the first cycle after each
     for (int round = 0; round < 2; round++) begin
       core_cycles(100 + $urandom_range(100));
-      reset_pulse(core_reset_min() + round * core_period, 0);
-      core_first_access();
+      fork
+        begin
+          reset_pulse(core_reset_min(), 0);
+          core_first_access();
+        end
+        core_first_command(3 * round, core_reset_min());
+      join
       core_cycles(60);
       restore_all();
     end
+    // Core resets with commands in flight to every node
+    reset_in_flight(0, 4);
     core_cycles(300);
     drain();
     check_counters(3);
   endtask
 
-  // Minimum resets in each cycle of a transfer
+  // Minimum resets in each cycle of a transfer, then from random start states
   task automatic test_reset_min();
     byte unsigned bytes[$];
     byte unsigned status;
     host_request request;
     longint node_ps;
+    longint low;
+    longint high;
+    longint target;
+    longint lengths[$];
     int node;
     int mode;
+    int index;
+    int offset;
+    int phase;
+    int first_offset;
+    int core_steps;
+    int ring_steps;
+    byte unsigned first_status;
+    string text;
     plan = new(1, 3, 6, 2, 0);
-    core_limit = 60000;
+    core_limit = 200000;
     configure(4'b1111);
     traffic_percent = 75;
     traffic_on = 1;
-    for (int step = 0; step < 66; step++) begin
-      mode = step / 22;
-      node = step % 5;
-      // Mask writes of zero and counter reads keep the tables predictable
-      if (node == STAGES) command_counter(bytes, OP_READ_REQUEST, step % 8, plan.stages[(step % 8) / 2].rules[0]);
+    // A core reset, alone or with the ring reset, is asserted inside each core cycle from before the
+    // node takes the status byte (the request never rises) to after the ring side has seen the
+    // acknowledge fall. A ring reset alone takes hold at each ring edge of that span. Each cycle is
+    // met by a stage node and by the top node, and with the status byte in each quarter of its core
+    // cycle for the ring reset, since the core side's state at a ring edge depends on that phase.
+    first_offset = -int'(3 * ring_period / core_period) - 2;
+    core_steps = 2 * (int'(6 * ring_period / core_period) + 14 - first_offset + 1);
+    ring_steps = 8 * (int'((6 * ring_period + 14 * core_period) / ring_period) + 4);
+    $display("mat_tb: %0d ps core and %0d ps ring resets, %0d steps each for the core reset and both, %0d for the ring reset",
+             core_reset_min(), ring_reset_min(), core_steps, ring_steps);
+    for (int step = 0; step < 2 * core_steps + ring_steps; step++) begin
+      if (step < core_steps) begin
+        mode = 0;
+        index = step;
+      end else if (step < core_steps + ring_steps) begin
+        mode = 1;
+        index = step - core_steps;
+      end else begin
+        mode = 2;
+        index = step - core_steps - ring_steps;
+      end
+      node = (index % 2 == 1) ? STAGES : (index / 2) % STAGES;
+      offset = (mode == 1) ? index / 8 : first_offset + index / 2;
+      phase = (mode == 1) ? (index / 2) % 4 : (index / 2 + index % 2) % 4;
+      // Mask writes of zero and counter reads or clears keep the tables predictable
+      if (node == STAGES)
+        command_counter(bytes, (index / 2) % 2 ? OP_CLEAR : OP_READ_REQUEST, (index / 2) % 8, plan.stages[(index / 2) % 8 / 2].rules[0]);
       else if (mode == 1) command_mask(bytes, node, plan.stages[node].mask);
       else command_mask(bytes, node, 0);
       while (outstanding[node]) @(negedge ring_clk);
       outstanding[node] = 1;
+      while (ring_queue.size() > 0) ring_align();
+      // The bytes go out from the next cycle on, so the node takes the status byte at a known edge.
+      // Start in the ring cycle that puts that edge in the wanted quarter of its core cycle.
+      for (int tries = 0; tries < 16; tries++) begin
+        ring_align();
+        node_ps = model.node_time(ring_edge + bytes.size(), node);
+        if (4 * (node_ps - time_base.core_time(time_base.core_cycle(node_ps))) / core_period == phase) break;
+      end
       request = new(node, bytes);
+      lengths.delete();
+      if (mode != 1) lengths.push_back(core_reset_min());
+      if (mode != 0) lengths.push_back(ring_reset_min());
+      if (mode == 1) begin
+        // Ring reset flops take the assertion at the third ring edge after it
+        low = node_ps + (offset - 3) * ring_period;
+        high = low + ring_period;
+      end else begin
+        // Core reset flops take it at the third core edge after it
+        low = time_base.core_time(time_base.core_cycle(node_ps) + offset);
+        high = low + core_period;
+      end
+      target = clear_within(low + 80, high - 80, lengths);
+      if (target < 0) begin
+        bench_fail($sformatf("step %0d: no start between %0d and %0d ps clear of every clock edge", step, low, high));
+        target = (low + high) / 2;
+      end
       fork
-        ring_send(request, status);
         begin
-          while (request.command == null || request.command.status_ring < 0) core_align();
-          node_ps = model.node_time(request.command.status_ring, node);
-          while ($time < node_ps + (step % 22) * core_period) core_align();
+          ring_send(request, status);
+          outstanding[node] = 0;
+        end
+        begin
+          while ($time + core_period < target) core_align();
+          if (target > $time) #(target - $time);
           case (mode)
             0: reset_pulse(core_reset_min(), 0);
             1: reset_pulse(0, ring_reset_min());
             default: reset_pulse(core_reset_min(), ring_reset_min());
           endcase
+          if (mode != 1) core_first_access();
+        end
+        if (mode == 0) core_first_command((node + 2) % RING_NODES, core_reset_min());
+        if (mode != 0) begin
+          while (!model.ring_in_reset) ring_align();
+          ring_first_access(mode == 2);
         end
       join
-      outstanding[node] = 0;
-      if (mode != 1) core_first_access();
-      if (mode != 0) ring_first_access();
+      first_status = status;
+      // Send again the command that the ring reset cut or may have dropped after accepting it
+      if (mode != 0) begin
+        ring_command(node, bytes, status, 1, 1);
+        if (status != ST_ACCEPTED) bench_fail($sformatf("step %0d: command sent again: status %s", step, status_name(status)));
+      end
       wait_core_ready();
       // Every node is usable again
       for (int n = 0; n < RING_NODES; n++) begin
@@ -1762,11 +2212,17 @@ module mat_tb;
         if (status == ST_ABORTED) poll(n, status);
         if (status != ST_ACCEPTED) bench_fail($sformatf("step %0d: poll of node %0d: status %s", step, n, status_name(status)));
       end
-      if (mode == 0 && step % 22 == 21) restore_all();
-      progress($sformatf("%s reset %0d core cycles after node %0d took its command",
-                         (mode == 0) ? "core" : (mode == 1) ? "ring" : "both", step % 22, node));
+      if (step == core_steps - 1) restore_all();
+      if (mode == 1)
+        text = $sformatf("ring reset holding at ring edge %0d", offset);
+      else
+        text = $sformatf("%s reset holding at core edge %0d", (mode == 0) ? "core" : "both", offset + 3);
+      progress($sformatf("%s after node %0d took its status byte in quarter %0d of a core cycle (status %s)", text, node,
+                         phase, status_name(first_status)));
     end
     restore_all();
+    // Random traffic and commands before each reset, at a random phase
+    reset_in_flight(-1, 24);
     core_cycles(300);
     drain();
     check_counters(2);
@@ -1828,17 +2284,17 @@ module mat_tb;
       background_on = 0;
       // Leave bubbles so that waiting writes and counter reads can finish
       traffic_percent = 80;
-      while (updating) @(negedge ring_clk);
+      while (updating || background_running > 0) @(negedge ring_clk);
       for (int n = 0; n < RING_NODES; n++) while (outstanding[n]) @(negedge ring_clk);
       case ($urandom_range(5))
         0: begin
-          reset_pulse(core_reset_min() + $urandom_range(3) * ring_period, 0);
+          reset_pulse(core_reset_min(), 0);
           core_first_access();
           wait_core_ready();
           restore_all();
         end
         1: begin
-          reset_pulse(0, ring_reset_min() + $urandom_range(3) * ring_period);
+          reset_pulse(0, ring_reset_min());
           ring_first_access();
         end
         2: begin

@@ -75,6 +75,7 @@ package mat_tb_pkg;
     int miss_tag_percent;
     bit serial_intact;
     bit preview;
+    int fixed_first;
 
     // Values per byte position, tags that rules accept, and enabled and disabled rules per stage
     function new(int values = 0, int tag_count = 0, int rule_count = 0, int disabled_count = 0, bit alternates = 0);
@@ -86,6 +87,7 @@ package mat_tb_pkg;
       miss_tag_percent = 8;
       serial_intact = 1;
       preview = 0;
+      fixed_first = -1;
       // A subclass builds its own rule sets
       if (values == 0) return;
       // Pick distinct byte positions for every picked lookup of every stage
@@ -213,6 +215,7 @@ package mat_tb_pkg;
       vector_t v;
       for (int i = 0; i < 17; i++) v[32 * i +: 32] = $urandom;
       foreach (position_values[p]) v[8 * p +: 8] = position_values[p][$urandom_range(position_values[p].size() - 1)];
+      if (fixed_first >= 0 && !position_values.exists(0)) v[7:0] = 8'(fixed_first);
       v[8 * SEQUENCE_BYTE +: 64] = 64'(serial);
       if ($urandom_range(99) < miss_tag_percent) v[TAG_LSB +: 8] = miss_tag;
       else v[TAG_LSB +: 8] = tags[$urandom_range(tags.size() - 1)];
