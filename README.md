@@ -118,13 +118,15 @@ Open:
   a new layout; the specification, section Margins, sizes the margins for that from the spread
   between earlier layouts, and close-1 is the first layout built with them.
 - Release 1.0 has not been made (below).
-- One mutant survives at the top (opcode bit 0 stuck at 0 in the top node's core-side copy), which
-  the sign-off command's proof did not decide within its time limit. At the top node only a read
-  request (opcode 0x02) and a counter clear (0x04) start the handshake whose request loads the copy,
-  both with bit 0 at 0, and the counter access reads the copy only to compare it with the clear
-  opcode, so no test at the ports can kill it. The partition's earlier survivor (`take_command`
-  inverted as the load condition of `core_index`) was not drawn from the changed RTL in close-1,
-  whose 30 mutants were all caught; it is not shown to be caught.
+- One mutant survives at the top in the sign-off runs of the RTL of commit `0c1edd2` with the bench of
+  commit `459a2e7`: `take_command && core_rst_n` stuck at 1 as the load condition of `u_stage3`'s
+  ring node command copy, so that the copy loads in every cycle. The core side reads the copy only
+  while `cmd_valid` is high, and the ring side's command register cannot change from its capture until
+  the acknowledge is seen low, so the copy equals the register whenever it is read, and no test at
+  the ports can kill it. crossing-probe-2's checker, bound inside the ring nodes, fails on it in all
+  twelve runs, but the sign-off command does not take a bench that reaches inside the design. The
+  earlier survivors of the same kind (opcode bit 0 stuck at 0 in the top node's copy, and
+  `take_command` inverted as the load condition of `core_index`) were not drawn from this RTL.
 
 ## Release 1.0
 
