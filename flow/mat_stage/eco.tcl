@@ -228,4 +228,5 @@ set changed [eco_changed_nets $block $snapshot]
 set unrouted [eco_unroute_nets $block $changed]
 puts "ECO: [llength $changed] nets changed, routes of $unrouted taken out"
 global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+puts "ECO: guides of [trim_restore_guides $block] clock nets joined by the trim kept from their routes"
 write_db $build_dir/${eco_to}_grt.odb

@@ -49,11 +49,59 @@ proc trim_sinks_behind {pin} {
   return $found
 }
 
+# Global routes of the nets that a removal joined, by net name, as guides. The incremental global
+# router routes a changed net of the tree without the clock's layer range: in close-2 the first ECO
+# round routed clknet_1_1_0_core_clk on M2 and M3 (234 um, 9.9 kohm against 5.5 kohm on M4 and
+# M5), and clock pins behind it came up to 90 ps later. The joined net keeps the guides of both
+# nets instead, which meet at the buffer's pins (trim_restore_guides).
+set ::trim_guides [dict create]
+
+proc trim_net_guides {net} {
+  set name [$net getName]
+  if {[dict exists $::trim_guides $name]} {
+    return [dict get $::trim_guides $name]
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+# Put back the kept guides of each joined net after the ECO's global route. Returns the number of
+# nets.
+proc trim_restore_guides {block} {
+  set restored 0
+  dict for {name guides} $::trim_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
+      set box [odb::Rect]
+      $box init $x_min $y_min $x_max $y_max
+      set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $created setIsConnectedToTerm $to_term
+    }
+    incr restored
+  }
+  return $restored
+}
+
 # Take a buffer out: its loads move to its input's net, and the buffer and its output net go
 proc trim_remove_buffer {block name} {
   set inst [$block findInst $name]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  set joined [concat [trim_net_guides $input] [trim_net_guides $output]]
+  dict unset ::trim_guides [$output getName]
+  dict set ::trim_guides [$input getName] $joined
   set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
