@@ -16,28 +16,24 @@ notes in `doc/integration.rst`. Runs are recorded in `runs/runs.rst`.
 
 ## Status
 
-The design is not signed off. The first closure run, close-1, ran `make signoff` from a clean
-checkout of commit `a41cfc5` with an empty build folder. Its partition ends **SIGNOFF FAIL** on two
-faults of the flow that this layout was the first to show, and neither has been run again since
-its fix:
+The design is not signed off. Two closure runs, each `make signoff` from a clean checkout with an
+empty build folder, have failed at the partition:
 
-- The first ECO round buffered two vector inputs at their pins and named the buffer's net after the
-  port (`vec_in_data[500]_pin_buffer_net8434`). The extraction writes that name with its brackets
-  unescaped, so the sign-off's parasitics check finds four nets without parasitics and its power
-  and drop analysis stop. Commit `756b6b3` names such buffers without brackets.
-- The detailed router left one M2 spacing marker between a write-data net and lookup 1's SRAM
-  (routing fails). A stage that routes the nets around a leftover marker again
-  (`flow/mat_stage/markers.tcl`) moved the marker to a neighbouring net in its first try
-  (markers-trial-1), so this miss is still open.
+- close-1 (commit `a41cfc5`) failed on bracketed pin-buffer names in the extracted parasitics,
+  fixed in commit `756b6b3`, and on one M2 spacing marker at lookup 1's SRAM. Every other partition
+  check passed, with setup +8.03 ps and hold +1.36 ps.
+- close-2 (commit `f4effc7`) routed clean after its marker stage, and passed drc, lvs, routing,
+  parasitics, power and drop, bench, coverage, mutants (30 of 30, 20 of 20 in control) and the
+  outline's goal. It failed on hold at FF (-24.3 ps into lookup 2's SRAM, -2.9 ps at 292 outputs),
+  port skew (68.6 ps against 44.45 ps) and clock slew at two leaf buffers (332 ps against 320 ps).
+  The cause is a fault of the partition's ECO: the incremental global route routed the clock nets
+  that the clock trim joined on M2 and M3 instead of the clock's M4 and M5, so that one branch came
+  90 ps late. The trim now keeps the joined nets' guides from their routes, and on close-2's
+  database the second ECO round then opened with hold -1.5 ps instead of -91.3 ps
+  (clock-guide-trial-1); no whole build has run with it yet.
 
-Every other check of the partition passes in close-1: setup +8.03 ps at SS, hold +1.36 ps at FF,
-port skew 19.4 ps, clock slew 40.7 ps, 30 of 30 mutants and 20 of 20 in control, drc, lvs, equiv,
-bench and gate simulation, and the new goal on the outline (32,622 um2). The top's build had reached
-its ECO's detailed route when the machine stopped, and nothing of the top was signed off in close-1.
-
-The second closure run, close-2, is `make signoff` from a clean checkout of commit `f4effc7`, which
-adds an M2 obstruction along each SRAM's west and east edges against the marker above and finishes
-the partition before the top reads its abstract.
+The top of close-2 was still building when these figures were recorded, on a partition that had
+already failed, and nothing of the top was signed off in either run.
 
 The table below is therefore still that of the last pair of builds that each signed off: the
 partition stage-route-15, built by `make signoff` from a clean checkout of commit `51c68c3`, and the
@@ -79,9 +75,11 @@ stage-route-15 and its sign-off run `signoff run signoff/mat_stage.toml --record
 top-route-22, built by `make` with the flow of commit `dda18fb` on stage-route-15's views, its whole
 sign-off run (`signoff run signoff/mat_top.toml --record -j 12`), flat timing (`make flat-timing`),
 the own checks (`make signoff-checks`) and `make scan-sim four-state` on both final netlists. The
-close-1 figures in the text come from that run's own reports. `signoff` is version 1.6d. The bench,
-coverage and mutant figures of the table are from the RTL of commit `301427a`; close-1's are from the
-RTL of commit `0c1edd2`.
+close-1 and close-2 figures in the text come from those runs' own reports (`runs/runs.rst`), at
+commits `a41cfc5` and `f4effc7`. `signoff` is version 1.6d. The bench, coverage and mutant figures
+of the table are from the RTL of commit `301427a`; close-1's and close-2's are from the RTL of
+commit `0c1edd2` with the bench as it stood before commit `459a2e7`, and the mutant text above from
+the bench of commit `459a2e7`.
 
 RTL freeze: the RTL of commit `95f1cab` was frozen. Commit `301427a` changed it for two reasons from
 the report of top-route-3: the counter results are now collected per stage, and each partition has
@@ -91,7 +89,10 @@ loaded at the first edge of a core reset. A later RTL change needs a reason from
 or a failing test. Coverage runs in CI.
 
 Closed: the specification, interface and review documents, the review repeated at ten lookups; the
-reference model and the self-checking testbench; the model checking of the ring handshake and the
+reference model and the self-checking testbench, which holds every reset at exactly its minimum
+length and places resets in each cycle of a command's handshake (specification, section Testbench);
+the checker of the ring nodes' command copy, which passes on this RTL in all twelve runs
+(crossing-probe-2); the model checking of the ring handshake and the
 counter pipeline (`make model`); the RTL of both levels at full size; constraints by mode; the flow
 from synthesis to GDS at both levels on the outlines fixed at freeze, with scan flops swapped in and
 chains stitched by location, the H-tree laid by `flow/mat_top/htree.tcl` on every build, the
@@ -106,17 +107,19 @@ the own checks and flat timing script, each seen to fail on a bad input (`make t
 
 Open:
 
-- One whole `make signoff` from a clean checkout that passes everything. close-1 failed at the
-  partition, as above; the name fix and the marker stage are in the flow and have not been run in a
-  whole build. A whole build takes about five hours on this machine.
-- The M2 spacing marker at lookup 1's SRAM, which rerouting the nearby nets moved but did not remove
-  (markers-trial-1). The obstruction that keeps vias off the last M3 track before each SRAM's edge is
-  first built in close-2.
-- Thin margins in close-1's partition: hold +1.36 ps at FF at an output, +1.55 ps inside, after the
-  second ECO round's repair stopped at +0.9 ps on the routed wires (RSZ-0064).
+- One whole `make signoff` from a clean checkout that passes everything. close-1 and close-2 failed
+  at the partition, as above. A whole build takes about six hours on this machine, the partition
+  four of them.
+- The ECO's routing of the clock nets that the trim joins. The kept guides (clock-guide-trial-1) have
+  not been run in a whole build.
+- Router markers beside the SRAMs: close-1 ended with one at lookup 1's SRAM. In close-2 the M2
+  obstruction along the SRAMs' edges did not prevent them (one of its two markers was against the
+  obstruction itself), and the marker stage cleared both in its first try.
+- Thin hold margins at the partition's outputs at FF: +1.36 ps in close-1, and the ECO's hold repair
+  stops short of its margin on the routed wires (RSZ-0064) in both runs.
 - The flow repeats exactly on one machine but not across machines (repeat-probe-1), so each build is
   a new layout; the specification, section Margins, sizes the margins for that from the spread
-  between earlier layouts, and close-1 is the first layout built with them.
+  between earlier layouts. The ECO's global route of close-2 repeated exactly at 4 threads against 6.
 - Release 1.0 has not been made (below).
 - One mutant survives at the top in the sign-off runs of the RTL of commit `0c1edd2` with the bench of
   commit `459a2e7`: `take_command && core_rst_n` stuck at 1 as the load condition of `u_stage3`'s
