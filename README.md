@@ -32,8 +32,8 @@ empty build folder, have failed at the partition:
   database the second ECO round then opened with hold -1.5 ps instead of -91.3 ps
   (clock-guide-trial-1); no whole build has run with it yet.
 
-The top of close-2 was still building when these figures were recorded, on a partition that had
-already failed, and nothing of the top was signed off in either run.
+The top of close-2 was built on the failed partition up to its clock tree (setup +17.7 ps) and
+stopped in its route stage, and nothing of the top was signed off in either run.
 
 The table below is therefore still that of the last pair of builds that each signed off: the
 partition stage-route-15, built by `make signoff` from a clean checkout of commit `51c68c3`, and the
