@@ -786,7 +786,9 @@ extracted wires of its routed database, with marks at SS and, for the early arri
   The low mark is 75 ps below it, and the early high mark is the latest early arrival of the
   partition's own registers at FF, measured in the first ECO round and kept for the second (226.6 ps
   in close-1). The 544-bit delay registers, whose only hold margin is their clock to output, arrive
-  at up to 373.6 ps and keep their balance cells.
+  at up to 373.6 ps and keep their balance cells. A cell that comes out joins the nets at its input
+  and output, and the joined net keeps the global routes of both, since the ECO's incremental
+  global route does not hold a changed clock net to M4 and M5 (close-2).
 - The top, in its ECO before the repairs: the H-tree's branch buffers take the tap trim's
   threshold voltages, every buffer of the register tree takes SLVT, and then, from the leaves up,
   each buffer behind which a register arrives before the low mark at SS, or before the early low
