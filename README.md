@@ -30,7 +30,8 @@ empty build folder, have failed at the partition:
   that the clock trim joined on M2 and M3 instead of the clock's M4 and M5, so that one branch came
   90 ps late. The trim now keeps the joined nets' guides from their routes, and on close-2's
   database the second ECO round then opened with hold -1.5 ps instead of -91.3 ps
-  (clock-guide-trial-1); no whole build has run with it yet.
+  (clock-guide-trial-1); no whole build has run with it yet. `signoff/pending` lists these misses
+  with their figures.
 
 The top of close-2 was built on the failed partition up to its clock tree (setup +17.7 ps) and
 stopped in its route stage, and nothing of the top was signed off in either run.
