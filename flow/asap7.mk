@@ -7,7 +7,9 @@ PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 # Tools
 YOSYS ?= yosys
 OPENROAD ?= openroad
-THREADS := 6
+# Pinned: a stage repeats exactly only at a fixed count. The partition runs alone for
+# most of a build, so it takes 12 threads; the top, built beside the partition's sign-off, takes 8.
+THREADS := 12
 
 # Threshold voltages, the first one maps flops and clock buffers
 ASAP7_VT ?= LVT RVT SLVT
