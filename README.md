@@ -31,39 +31,43 @@ emptied (commit `0e03a76`) the sign-off ran again on the same build with `--reco
 kept guides of the clock nets that the trim joins cured close-2's misses: the second ECO round
 opened with the clock pins at 307.3 to 378.4 ps (close-2: up to 476.8 ps) and hold -1.5 ps.
 
-The top of close-3 was routed with 0 markers, and its ECO, after a tap trim that took the routed
-H-tree's spread from 26.8 ps to 3.4 ps at SS and 9.2 ps at FF, repaired hold to +8.0 ps on the
-routed wires. Its ECO route stopped twice at a pin without access point and ran again; the top was
-not finished or signed off in the time this record covers (runs/runs.rst, close-3).
+The top of close-3 was routed with 0 markers. Its ECO, after a tap trim that took the routed H-tree's
+spread from 26.8 ps to 3.4 ps at SS and 9.2 ps at FF, and the tap stage's hold trim ended at setup
++10.7 ps and hold +3.2 ps, and its sign-off as `make signoff` ran it ended **SIGNOFF PASS mat_top: 30
+passed** (setup +10.7 ps, hold +3.2 ps at FF, port skew 18.5 ps, IR drop 0.75%, 339.3 mW, record
+within its bands). Its check of the levels read the partition's second sign-off run, the one with
+the emptied list. So the layout of commit `e760602` signs off at both levels, but not in one run of
+one commit: the run of record must still be made from a clean checkout of a commit whose lists are
+right. The netlist simulations, flat timing, the own checks and the views of close-3 had not ended
+when this record was written (runs/runs.rst, close-3).
 
 Earlier closure runs: close-1 (commit `a41cfc5`) failed on bracketed names in the parasitics and one
 marker; close-2 (commit `f4effc7`) failed at the partition on hold, port skew and clock slew from
 the ECO's routing of the clock nets that the trim joined.
 
-The top rows of the table below are still those of top-route-22, built by `make` with the flow of
-commit `dda18fb` on stage-route-15's views, which ended **SIGNOFF PASS** with flat timing and every
-own check passed, but pieced together from two checkouts and a restart from the tap trim stage, so
-it does not sign off the design. The partition rows are close-3's.
+The table below gives close-3's sign-off figures at both levels. The rows that come from flat timing
+and the own checks are still those of top-route-22, built by `make` with the flow of commit `dda18fb`
+on stage-route-15's views, pieced together from two checkouts and a restart from the tap trim stage.
 
-<img src="runs/pictures/mat_top_route_22.png" alt="mat_top routed, top-route-22" width="480">
+<img src="runs/pictures/mat_top_close_3.png" alt="mat_top routed, close-3" width="480">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.124 G headers/s | 1.125 G headers/s (4,000 headers in 4,000 cycles) | bench `+test=workload` |
 | Latency, port to port | at most 27 cycles, identical | 26 cycles for every header | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30, 20 of 20 (close-3); top 29 of 30, 20 of 20 (top-route-22, RTL of commit `301427a`) | `signoff run`, mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | `signoff run`, mutants; close-3 |
 | Partition routing | no router marker | 0 markers; drc and lvs pass (sign-off) | close-3 |
 | Partition setup and hold (SS, FF, 5% OCV) | no negative slack | setup +13.4 ps at SS, hold +2.2 ps at FF, output hold +3.6 ps at FF, both modes (sign-off, slack) | close-3 |
 | Partition slew | 320 ps | PASS (sign-off, electrical): 319.0 ps at worst | close-3 |
 | Partition clocks, power, IR | sign-off's clocks; 2.0% static drop | PASS (sign-off): port skew 18.9 ps, 66.77 mW, VDD 0.74%, VSS 0.79% (5.52 mV) | close-3 |
-| Top setup (SS, extracted) | no negative slack | +7.06 ps, both modes (sign-off, slack) | top-route-22 |
-| Top hold | no negative slack | +6.04 ps at FF, +7.34 ps at SS (sign-off, slack) | top-route-22 |
-| Top slew | 320 ps | PASS (sign-off, electrical) | top-route-22 |
-| Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS: port skew 15.6 ps at SS, clock slew 44.1 ps at TT (sign-off, clocks) | top-route-22 |
-| Top routing | no router marker | PASS (sign-off, routing): 0 markers after the ECO | top-route-22 |
-| Top DRC and LVS | no violation | PASS (sign-off, drc and lvs) | top-route-22 |
-| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.74%, VSS 0.79% (close-3); top VDD 0.70% (4.91 mV at u_stage2), VSS 0.75% (5.23 mV at u_stage0) (sign-off ir) | close-3, top-route-22 |
+| Top setup (SS, extracted) | no negative slack | +10.7 ps, both modes (sign-off, slack) | close-3 |
+| Top hold | no negative slack | +3.2 ps at FF, +7.7 ps at SS (sign-off, slack) | close-3 |
+| Top slew | 320 ps | PASS (sign-off, electrical): 313.3 ps at worst | close-3 |
+| Top clocks | port skew 44.45 ps, clock slew 60 ps | PASS: port skew 18.5 ps at SS, clock slew 52.2 ps at TT (sign-off, clocks) | close-3 |
+| Top routing | no router marker | PASS (sign-off, routing): 0 markers after the ECO | close-3 |
+| Top DRC and LVS | no violation | PASS (sign-off, drc and lvs) | close-3 |
+| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.74%, VSS 0.79%; top VDD 0.70% (4.93 mV at u_stage2), VSS 0.75% (5.26 mV at u_stage0) (sign-off ir) | close-3 |
 | Flat timing (both levels, 5% OCV) | no negative slack | setup +9.6 ps at SS; hold +7.3 ps at SS, +1.2 ps at FF; both modes (`make flat-timing`, `check_flat_slack`); hold -2.2 ps at SS in top-route-21 | top-route-22 |
 | Tap spread at SS and FF | 15 ps | 4.5 ps at SS, 4.2 ps at FF (`check_tap_spread`) | top-route-22 |
 | Clock skew | 100 ps | 79.7 ps at SS, 79.2 ps at FF (`check_clock_skew`) | top-route-22 |
@@ -77,10 +81,11 @@ it does not sign off the design. The partition rows are close-3's.
 Figures in the table come from the runs named in `runs/runs.rst`: the partition's from close-3
 (layout of commit `e760602`) and its sign-off run again on that build from commit `0e03a76`
 (`signoff run signoff/mat_stage.toml --record -j 6`), except the hold buffer, SLVT and cell count rows,
-whose own checks have not run on close-3 and are stage-route-15's; the top's from
-top-route-22, built by `make` with the flow of commit `dda18fb` on stage-route-15's views, its whole
-sign-off run (`signoff run signoff/mat_top.toml --record -j 12`), flat timing (`make flat-timing`),
-the own checks (`make signoff-checks`) and `make scan-sim four-state` on both final netlists. The
+whose own checks have not run on close-3 and are stage-route-15's; the top's sign-off rows from
+close-3's top and its sign-off run as `make signoff` ran it (`signoff run signoff/mat_top.toml -j
+12`, commit `e760602`); the rows of flat timing (`make flat-timing`), the own checks (`make
+signoff-checks`) and the netlist simulations from top-route-22, built by `make` with the flow of
+commit `dda18fb` on stage-route-15's views. The
 close-1, close-2 and close-3 figures in the text come from those runs' own reports (`runs/runs.rst`),
 at commits `a41cfc5`, `f4effc7` and `e760602`. `signoff` is version 1.6d. The bench, coverage and mutant figures
 of the table are from the RTL of commit `301427a` where they name top-route-22; close-1's and
@@ -116,9 +121,9 @@ Open:
 
 - One whole `make signoff` from a clean checkout that passes everything. close-1 and close-2 failed
   at the partition; close-3's partition signs off only in the sign-off run that followed the
-  emptied pending list and the renewed record, and its top was not finished in the time recorded.
-  With the partition at 12 threads it takes 2 h 28 min of a whole build on this machine; the top
-  had taken 3 h by its ECO route.
+  emptied pending list and the renewed record, and its top's SIGNOFF PASS read that run.
+  With the partition at 12 threads it takes 2 h 28 min of a whole build on this machine, the top
+  3 h 16 min after it, and the top's sign-off 46 min.
 - The top's routed H-tree lands 26.8 ps apart between its west and east taps at SS in close-3,
   where the clock tree stage had them equal on estimated wires; the ECO's tap trim takes it to
   3.4 ps at SS and 9.2 ps at FF.
