@@ -38,8 +38,11 @@ passed** (setup +10.7 ps, hold +3.2 ps at FF, port skew 18.5 ps, IR drop 0.75%, 
 within its bands). Its check of the levels read the partition's second sign-off run, the one with
 the emptied list. So the layout of commit `e760602` signs off at both levels, but not in one run of
 one commit: the run of record must still be made from a clean checkout of a commit whose lists are
-right. The netlist simulations, flat timing, the own checks and the views of close-3 had not ended
-when this record was written (runs/runs.rst, close-3).
+right. After the sign-off runs, the scan chains and the four-state simulation passed. Flat timing then
+failed setup at SS by -23.1 ps on one ingress path: a top hold buffer of 110.7 ps before u_stage0's
+key register, which the top's repair placed over the partition's view, whose input setup reads 50 to
+60 ps better than flat timing. Flat hold held (+7.7 ps at SS, +2.0 ps at FF). The run was stopped
+during flat timing, before the own checks and the views (runs/runs.rst, close-3).
 
 Earlier closure runs: close-1 (commit `a41cfc5`) failed on bracketed names in the parasitics and one
 marker; close-2 (commit `f4effc7`) failed at the partition on hold, port skew and clock slew from
@@ -124,6 +127,11 @@ Open:
   emptied pending list and the renewed record, and its top's SIGNOFF PASS read that run.
   With the partition at 12 threads it takes 2 h 28 min of a whole build on this machine, the top
   3 h 16 min after it, and the top's sign-off 46 min.
+- Flat setup at the ingress: -23.1 ps at SS in close-3, from a top hold buffer that the view-based
+  repair placed on a path whose setup the partition's view reads 50 to 60 ps better than flat
+  timing. The top's hold repair needs to see the views' input setup as flat timing does.
+- A whole `make signoff` now takes about 7.5 hours, longer than a working session on this machine
+  allows for a run of record; the top's stages run at 8 threads and its ECO route restarted twice.
 - The top's routed H-tree lands 26.8 ps apart between its west and east taps at SS in close-3,
   where the clock tree stage had them equal on estimated wires; the ECO's tap trim takes it to
   3.4 ps at SS and 9.2 ps at FF.
