@@ -41,8 +41,10 @@ one commit: the run of record must still be made from a clean checkout of a comm
 right. After the sign-off runs, the scan chains and the four-state simulation passed. Flat timing then
 failed setup at SS by -23.1 ps on one ingress path: a top hold buffer of 110.7 ps before u_stage0's
 key register, which the top's repair placed over the partition's view, whose input setup reads 50 to
-60 ps better than flat timing. Flat hold held (+7.7 ps at SS, +2.0 ps at FF). The run was stopped
-during flat timing, before the own checks and the views (runs/runs.rst, close-3).
+60 ps better than flat timing. Flat hold held (+7.7 ps at SS, +2.0 ps at FF). Of the own checks,
+the budgets' tree check also missed: the tap spread at FF was 8.9 ps against the 7 ps that the port
+budgets assume; tap spread, skew, insertion (586.7 ps), hold buffers, SLVT share, outline and
+channels were within their limits. The run was stopped before the views (runs/runs.rst, close-3).
 
 Earlier closure runs: close-1 (commit `a41cfc5`) failed on bracketed names in the parasitics and one
 marker; close-2 (commit `f4effc7`) failed at the partition on hold, port skew and clock slew from
@@ -130,6 +132,8 @@ Open:
 - Flat setup at the ingress: -23.1 ps at SS in close-3, from a top hold buffer that the view-based
   repair placed on a path whose setup the partition's view reads 50 to 60 ps better than flat
   timing. The top's hold repair needs to see the views' input setup as flat timing does.
+- The top's tap spread at FF: 8.9 ps in close-3 against the 7 ps of the partition's port budgets
+  (`check-budgets`); the tap trim balances SS (3.5 ps) at FF's expense.
 - A whole `make signoff` now takes about 7.5 hours, longer than a working session on this machine
   allows for a run of record; the top's stages run at 8 threads and its ECO route restarted twice.
 - The top's routed H-tree lands 26.8 ps apart between its west and east taps at SS in close-3,
