@@ -50,9 +50,7 @@ Earlier closure runs: close-1 (commit `a41cfc5`) failed on bracketed names in th
 marker; close-2 (commit `f4effc7`) failed at the partition on hold, port skew and clock slew from
 the ECO's routing of the clock nets that the trim joined.
 
-The table below gives close-3's sign-off figures at both levels. The rows that come from flat timing
-and the own checks are still those of top-route-22, built by `make` with the flow of commit `dda18fb`
-on stage-route-15's views, pieced together from two checkouts and a restart from the tap trim stage.
+The table below gives close-3's figures at both levels, and marks its misses.
 
 <img src="runs/pictures/mat_top_close_3.png" alt="mat_top routed, close-3" width="480">
 
@@ -73,30 +71,28 @@ on stage-route-15's views, pieced together from two checkouts and a restart from
 | Top routing | no router marker | PASS (sign-off, routing): 0 markers after the ECO | close-3 |
 | Top DRC and LVS | no violation | PASS (sign-off, drc and lvs) | close-3 |
 | Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.74%, VSS 0.79%; top VDD 0.70% (4.93 mV at u_stage2), VSS 0.75% (5.26 mV at u_stage0) (sign-off ir) | close-3 |
-| Flat timing (both levels, 5% OCV) | no negative slack | setup +9.6 ps at SS; hold +7.3 ps at SS, +1.2 ps at FF; both modes (`make flat-timing`, `check_flat_slack`); hold -2.2 ps at SS in top-route-21 | top-route-22 |
-| Tap spread at SS and FF | 15 ps | 4.5 ps at SS, 4.2 ps at FF (`check_tap_spread`) | top-route-22 |
-| Clock skew | 100 ps | 79.7 ps at SS, 79.2 ps at FF (`check_clock_skew`) | top-route-22 |
-| Insertion delay | 600 ps | 591.2 ps at SS (u_byte_bank0's address_clear register), 413.1 ps at FF (`check_insertion_delay`) | top-route-22 |
-| Hold buffers | under 10% of cell area | partition 6.16%, top 8.39% (`check_hold_buffers`) | stage-route-15, top-route-22 |
-| SLVT share | at most 35% of cells | partition 19.02%, top 8.78% (`check_slvt`) | stage-route-15, top-route-22 |
-| Partition utilization | 54% | 56.02% placed, 58.69% routed (final stage report; `check_partition_outline` has not run on close-3) | close-3 |
+| Flat timing (both levels, 5% OCV) | no negative slack | **MISS**: setup -23.1 ps at SS (1 endpoint, ingress_data[528] into u_stage0's key register); hold +7.7 ps at SS, +2.0 ps at FF (`check_flat_slack`) | close-3 |
+| Tap spread at SS and FF | 15 ps | 3.5 ps at SS, 9.1 ps at FF (`check_tap_spread`) | close-3 |
+| Tap spread against the port budgets | 7 ps, as the partition's port budgets assume | **MISS**: 8.9 ps at FF; tree OCV 12.7 ps against 14.0 ps (`check_budgets`) | close-3 |
+| Clock skew | 100 ps | 71.6 ps at SS, 76.2 ps at FF (`check_clock_skew`) | close-3 |
+| Insertion delay | 600 ps | 586.7 ps at SS (u_stage2's key register), 403.7 ps at FF (`check_insertion_delay`) | close-3 |
+| Hold buffers | under 10% of cell area | partition 7.68%, top 9.26%, counting repair_timing's cells only (`check_hold_buffers` before it counted the partition's own hold delay cells) | close-3 |
+| SLVT share | at most 35% of cells | partition 23.30%, top 9.86% (`check_slvt`) | close-3 |
+| Partition utilization | 54% | 56.02% placed, 58.69% routed (`check_partition_outline`) | close-3 |
 | Cells | about 24,000 a partition, 13,000 top, 110,000 in all | 25,939 a partition and 24,879 top (as `check_slvt` counts them) | stage-route-15, top-route-22 |
 | SRAMs | 44 at the planned eight lookups | 52 at `LOOKUPS` = 10 | first-synthesis |
 
-Figures in the table come from the runs named in `runs/runs.rst`: the partition's from close-3
-(layout of commit `e760602`) and its sign-off run again on that build from commit `0e03a76`
-(`signoff run signoff/mat_stage.toml --record -j 6`), except the hold buffer, SLVT and cell count rows,
-whose own checks have not run on close-3 and are stage-route-15's; the top's sign-off rows from
-close-3's top and its sign-off run as `make signoff` ran it (`signoff run signoff/mat_top.toml -j
-12`, commit `e760602`); the rows of flat timing (`make flat-timing`), the own checks (`make
-signoff-checks`) and the netlist simulations from top-route-22, built by `make` with the flow of
-commit `dda18fb` on stage-route-15's views. The
-close-1, close-2 and close-3 figures in the text come from those runs' own reports (`runs/runs.rst`),
-at commits `a41cfc5`, `f4effc7` and `e760602`. `signoff` is version 1.6d. The bench, coverage and mutant figures
-of the table are from the RTL of commit `301427a` where they name top-route-22; close-1's and
-close-2's are from the RTL of commit `0c1edd2` with the bench as it stood before commit `459a2e7`;
-close-3's, and the mutant text below, from the RTL of commit `0c1edd2` and the bench of commit
-`459a2e7`.
+Figures in the table come from the runs named in `runs/runs.rst`: the partition's sign-off rows from
+close-3 (layout of commit `e760602`) and its sign-off run again on that build from commit `0e03a76`
+(`signoff run signoff/mat_stage.toml --record -j 6`); the top's sign-off rows from close-3's top and
+its sign-off run as `make signoff` ran it (`signoff run signoff/mat_top.toml -j 12`, commit
+`e760602`); the rows of flat timing (`make flat-timing`) and the own checks (`make signoff-checks`)
+from the same run of commit `e760602`. The cell count row is stage-route-15's and top-route-22's,
+since close-3's counts were not recorded. The close-1, close-2 and close-3 figures in the text come
+from those runs' own reports (`runs/runs.rst`), at commits `a41cfc5`, `f4effc7` and `e760602`.
+`signoff` is version 1.6d. The bench, coverage and mutant figures are close-3's, from the RTL of
+commit `0c1edd2` and the bench of commit `459a2e7`; close-1's and close-2's were from the same RTL
+with the bench as it stood before commit `459a2e7`.
 
 RTL freeze: the RTL of commit `95f1cab` was frozen. Commit `301427a` changed it for two reasons from
 the report of top-route-3: the counter results are now collected per stage, and each partition has
