@@ -407,9 +407,9 @@ Ring host
 
 The host must keep at most one command outstanding per node and retry a busy command before any later
 command to that node. It confirms its last write to a node with a poll, and after a ring reset it
-resends to every node the last command that the node accepted. The interface, sections Host rule and
-Resets, says what the host does after busy, error and aborted, and how it reloads a stage after a core
-reset.
+resends to each node the last command that it accepted, every command that came back cut and every
+command that came back with status none. The interface, sections Host rule and Resets, says what the
+host does after busy, error and aborted, and how it reloads a stage after a core reset.
 
 Power
 =====

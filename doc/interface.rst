@@ -72,17 +72,17 @@ mat_top
      - in
      - 1
      - ``ring_clk``
-     - First byte of a command
+     - First byte of a command, ignored while ``ring_in_valid`` is 0
    * - ``ring_in_last``
      - in
      - 1
      - ``ring_clk``
-     - Last byte of a command (its status byte)
+     - Last byte of a command (its status byte), ignored while ``ring_in_valid`` is 0
    * - ``ring_in_data``
      - in
      - 8
      - ``ring_clk``
-     - Byte
+     - Byte, ignored while ``ring_in_valid`` is 0
    * - ``ring_out_valid``, ``ring_out_first``, ``ring_out_last``
      - out
      - 1
@@ -107,7 +107,7 @@ mat_top
      - out
      - 9
      - As ``scan_in``
-     - Scan chain outputs
+     - Scan chain outputs, not specified in ``func``
 
 The control outputs (``hdr_out_valid``, ``ring_out_valid``, ``ring_out_first``, ``ring_out_last``) are
 0 from the third edge of a reset of their clock domain (section Resets) and never unknown after it.
@@ -181,16 +181,21 @@ mat_stage
      - 14
      - ``core_clk``
      - The header's ``frame_len``, not specified while ``match_hit`` is 0
-   * - ``ring_in_valid``, ``ring_in_first``, ``ring_in_last``
+   * - ``ring_in_valid``
      - in
      - 1
      - ``ring_clk``
      - Ring byte from the previous node
+   * - ``ring_in_first``, ``ring_in_last``
+     - in
+     - 1
+     - ``ring_clk``
+     - First and last byte of a command, ignored while ``ring_in_valid`` is 0
    * - ``ring_in_data``
      - in
      - 8
      - ``ring_clk``
-     - Byte
+     - Byte, ignored while ``ring_in_valid`` is 0
    * - ``ring_out_valid``, ``ring_out_first``, ``ring_out_last``
      - out
      - 1
@@ -200,7 +205,7 @@ mat_stage
      - out
      - 8
      - ``ring_clk``
-     - Byte
+     - Byte, not specified while ``ring_out_valid`` is 0
    * - ``scan_en``
      - in
      - 1
@@ -218,10 +223,12 @@ mat_stage
      - Scan chain outputs, tied to 0 in the RTL and stitched after synthesis
 
 The partition takes both resets synchronously. Its flops are reset at every edge of their clock at
-which the reset input is 0, and run from the first edge at which it is 1. A header on ``vec_in``
-before edge e reports its match on ``match_*`` after edge e + 4 and leaves on ``vec_out`` after edge
-e + 5, so the match port leads the vector by one cycle. The partition's ring node forwards each byte
-to ``ring_out`` one ``ring_clk`` cycle after it takes it from ``ring_in``.
+which the reset input is 0, and run from the first edge at which it is 1. Each reset input must stay 0
+for at least 4 ``core_clk`` periods plus 4 ``ring_clk`` periods. ``ring_out_valid``, ``ring_out_first``
+and ``ring_out_last`` are 0 after every ``ring_clk`` edge at which ``ring_rst_n`` is 0. A header on
+``vec_in`` before edge e reports its match on ``match_*`` after edge e + 4 and leaves on ``vec_out``
+after edge e + 5, so the match port leads the vector by one cycle. The partition's ring node forwards
+each byte to ``ring_out`` one ``ring_clk`` cycle after it takes it from ``ring_in``.
 
 Header path
 ===========
@@ -321,7 +328,7 @@ command has completed.
    * - 0x00
      - none
      - No
-     - Nothing was addressed. Check byte 0.
+     - Nothing was addressed. Check byte 0. After a ring reset, resend the command.
    * - 0x01
      - accepted
      - Yes
@@ -340,12 +347,12 @@ command has completed.
      - A core reset cancelled the node's pending command. Reload the node (section Resets), then send
        this command again.
 
-A node answers error for an opcode or table that it does not have, an index or value out of the
-ranges above, or a length other than the table's. A command of two to four bytes that names a node gets
-error in its last byte. A single byte with both ``first`` and ``last`` set addresses no node and passes
-unchanged. The top node also answers error to a read return when it holds no read result or holds
-one for another bank or index. It discards the held result when it accepts a read request, and at
-either reset, but not at a clear.
+A node answers error for an opcode or table that it does not have, an index or value out of the ranges
+above, or a length other than the table's. A poll whose table or index byte is not 0 gets error. A
+command of two to four bytes that names a node gets error in its last byte. A single byte with both
+``first`` and ``last`` set addresses no node and passes unchanged. The top node also answers error to a
+read return when it holds no read result or holds one for another bank or index. It discards the held
+result when it accepts a read request, and at either reset, but not at a clear.
 
 For a read return with status accepted, data bytes 0 to 7 carry the counter value. With any other
 status they are not specified. A read return starts no work in the core domain, can be repeated and
@@ -418,10 +425,9 @@ Timing of operations
        sent, whatever its status
    * - Pending time
      - A node is pending from the status byte of an accepted command until its ring side has seen the
-       acknowledge fall. For a command that executes at once this takes a few ring cycles, since the
-       request and the acknowledge each cross two synchronizer flops both ways. The count varies with
-       the phase between the clocks and is not specified. A poll tells you whether the node is still
-       pending.
+       acknowledge fall. It is free within 8 ``ring_clk`` periods plus 6 ``core_clk`` periods of the
+       core edge at which its command executes (for a read or clear, the edge at which the result
+       register takes the value). A poll tells you whether the node is still pending.
    * - Lookup or action write
      - Executes in a slot, the first cycle with a bubble at its stage's key register (lookup) or match
        register (action). While no slot comes, the node stays pending.
@@ -429,12 +435,12 @@ Timing of operations
      - Executes at once, so every cycle is a slot for it
    * - Any table write
      - Let t be the ring edge at which the node takes the write's status byte. The write takes effect
-       at a core edge after t, and no later than in the first slot that starts 2 ring periods plus 6
-       core periods after t. A header uses the new word if it reads the word after that edge. It reads
-       the byte select at its key register (edge 2 + 6k of the specification's header pipeline), the
-       lookup word at edge 3 + 6k, the mask at its match register (5 + 6k) and the action word at
-       6 + 6k. The host sees that the write has taken effect once the next command to that node (a
-       poll, for example) comes back with a status other than busy.
+       at a core edge after t, and no later than the edge that ends the first slot that starts 2 ring
+       periods plus 6 core periods after t. A header uses the new word if it reads the word after that
+       edge. It reads the byte select at its key register (edge 2 + 6k of the specification's header
+       pipeline), the lookup word at edge 3 + 6k, the mask at its match register (5 + 6k) and the
+       action word at 6 + 6k. The host sees that the write has taken effect once the next command to
+       that node (a poll, for example) comes back with a status other than busy.
    * - Read request or clear
      - Executes in the first cycle in which that stage reports no hit. While every header hits there,
        the top node stays pending.
@@ -471,8 +477,8 @@ node that does not come back busy, such as a poll.
        order.
    * - A counter hit and a clear of the same word
      - No hit is lost and the clear is never lost. Each hit falls either before the clear (and is
-       cleared) or after it (and counts from zero), with the same bounds as for a read, in header
-       order.
+       cleared) or after it (and counts from zero), in header order. The bounds are those of a read,
+       with the next command to the top node in place of the read return.
    * - Hits on one rule at distances of one to five cycles, or any other spacing
      - Each hit counts exactly once
    * - The packet word and the byte word of one rule
@@ -501,11 +507,18 @@ when the next command to its node comes back accepted, so confirm your last writ
 poll. Commands to different nodes are independent and may follow each other on the ring without a gap.
 Commands are idempotent, so resending one that did complete leaves the same state.
 
+Clocks
+======
+
+The rules of the interface hold at any ratio of the two clock periods. Timing is closed at 889 ps
+(``core_clk``) and 10 ns (``ring_clk``).
+
 Resets
 ======
 
-Both clocks must run during a reset. The minimum lengths of ``core_rst_n`` and ``ring_rst_n`` are in
-the specification, section Resets. No port accepts a transfer while the logic behind it is in reset:
+Both clocks must run during a reset. Outside a reset either clock may stop, and the work that needs it
+waits until it runs again. The minimum lengths of ``core_rst_n`` and ``ring_rst_n`` are in the
+specification, section Resets. No port accepts a transfer while the logic behind it is in reset:
 ``hdr_in`` is ignored during a core reset, ring bytes are dropped during a ring reset, and a node whose
 core side is in reset answers busy.
 
@@ -535,6 +548,9 @@ edge below can be one later.
    * - ``ring_rst_n`` rises
      - Every node runs from edge 5. The byte driven for edge 5 is the first that the ring carries.
 
+A reset that falls again before edge 3 after its rise continues the earlier one. A later fall starts a
+new reset.
+
 Core reset
 ----------
 
@@ -552,9 +568,10 @@ happened when it leaves reset. A command accepted before the node sees the reset
 is cancelled, even if the core side was already in reset when it was accepted. The first command after
 the busy period gets aborted if a command was cancelled, and is taken normally otherwise.
 
-To reload a stage after aborted, write its byte selects and every lookup or action word whose write
-you had not seen completed, and write its mask last. The top node needs no reload, since every counter
-reads zero.
+The ring shows a core reset only to a node that had a command pending or received one during the reset,
+so reload every stage after every core reset. To reload a stage, write its byte selects and every
+lookup or action word whose write you had not seen completed, and write its mask last. The top node
+needs no reload, since every counter reads zero.
 
 .. list-table:: Core reset alone, by phase of the transfer at the reset
    :header-rows: 1
@@ -586,12 +603,14 @@ Ring reset
 ----------
 
 A ring reset leaves the header path, the tables and the counters as they are. Bytes on the ring during
-the reset are dropped, so a command in flight comes back cut or not at all. The ring reset clears
-every node's pending command, held read result and aborted indication. A ring reset of at least its
-minimum length leaves every node free when it ends, so the first command to each node is taken
-normally, and a read return gets error until a new read request has completed. Resend to each node the
-last command that it accepted, and every command that came back cut. The accepted one was either
-dropped or executed, and running it again leaves the same state.
+the reset are dropped, so a command in flight comes back cut, not at all, or, when the reset fell
+between its bytes, whole with the status byte as sent (none). A command that comes back with none was
+not executed. The ring reset clears every node's pending command, held read result and aborted
+indication. A ring reset of at least its minimum length leaves every node free when it ends, so the
+first command to each node is taken normally, and a read return gets error until a new read request has
+completed. Resend to each node the last command that it accepted, every command that came back cut and
+every command that came back with status none. The accepted one was either dropped or executed, and
+running it again leaves the same state.
 
 .. list-table:: Ring reset alone, by phase of the transfer at the reset
    :header-rows: 1

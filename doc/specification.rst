@@ -486,9 +486,9 @@ the previous one came back accepted, and it retries a busy command before any la
 node. Otherwise a command that got busy could be overtaken by a later one to the same node and run
 after it. A write's completion shows as the acceptance of the next command to the node, so the host
 confirms its last write to a node with a poll (opcode 0x05). After a ring reset the host resends to
-every node the last command that the node accepted. That command was either dropped or executed, and
-running it again leaves the same state. Commands to different nodes are independent and may be sent
-back to back.
+each node the last command that it accepted, every command that came back cut and every command that
+came back with status none. The accepted command was either dropped or executed, and running it again
+leaves the same state. Commands to different nodes are independent and may be sent back to back.
 
 Handshake between the clocks
 ============================
@@ -609,9 +609,10 @@ Ring reset alone
 ----------------
 
 A ring reset clears the ring side of every node (pending command, held read result and aborted
-indication) and the ring registers. Ring bytes are dropped while it lasts, so a command on the ring is
-cut and returns without its status. The header path, the tables and the counters are not touched. A
-command that was pending may or may not have been executed.
+indication) and the ring registers. Ring bytes are dropped while it lasts, so a command on the ring
+comes back cut, not at all, or, when the reset fell between its bytes, whole with the status byte as
+sent (none). A command that comes back with none was not executed. The header path, the tables and the
+counters are not touched. A command that was pending may or may not have been executed.
 
 Minimum lengths
 ---------------
