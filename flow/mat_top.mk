@@ -11,7 +11,9 @@ endif
 TOP_DIR := build/mat_top
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_ABSTRACT := $(TOP_DIR)/abstract
-TOP_THREADS := 8
+# Pinned like the partition's count. The partition's sign-off runs beside the top's first stages at
+# 3 jobs, so the two fill the machine's 15 cores.
+TOP_THREADS := 12
 
 # The top's own units. The partition's RTL, from the Makefile, is read only for its ports.
 TOP_RTL := \
@@ -111,7 +113,7 @@ $(TOP_DIR)/4_1_htree.odb: $(TOP_DIR)/4_1_htree.stamp
 
 # Register and ring trees, balancing, and repair at SS and FF
 $(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/4_1_htree.odb FORCE
-	$(call top_stamp,$< flow/mat_top/cts.tcl $(TOP_CLOCK_FILES) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
+	$(call top_stamp,$< flow/mat_top/cts.tcl flow/scripts/hold_cells.tcl $(TOP_CLOCK_FILES) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
 	$(call top_openroad,4_cts,flow/mat_top/cts.tcl)
@@ -132,7 +134,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 TOP_ECO_ROUTE_RUNS := 6
 
 $(TOP_DIR)/5_eco.stamp: $(TOP_DIR)/5_route.odb FORCE
-	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/mat_top/eco_route.tcl flow/mat_top/tap_trim.tcl flow/scripts/eco.tcl \
+	$(call top_stamp,$< $(TOP_DIR)/5_route.spef flow/mat_top/eco.tcl flow/mat_top/eco_route.tcl flow/mat_top/tap_trim.tcl flow/scripts/eco.tcl flow/scripts/hold_cells.tcl \
 	  flow/scripts/clock_trim.tcl flow/mat_top/clock.tcl $(TOP_ABSTRACT)/mat_stage_ss.lib $(TOP_ABSTRACT)/mat_stage_ff.lib $(TOP_SDC) $(TOP_PLATFORM_FILES),$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp

@@ -3,26 +3,8 @@
 set limit_pct 10.0
 set misses 0
 
-# Count the buffers that repair_timing -hold inserts, which it names hold1, hold2 and so on
-proc hold_share {block} {
-  set cell_area 0.0
-  set hold_area 0.0
-  set hold_count 0
-  set units [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      continue
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-      set hold_area [expr {$hold_area + $area}]
-      incr hold_count
-    }
-  }
-  return [list $hold_count $hold_area $cell_area]
-}
+# Count every cell that a hold insertion step of the flow adds, by the step's name pattern
+source flow/scripts/hold_cells.tcl
 
 # Read each level's database and judge it
 if {![info exists ::env(CHECK_DBS)] || [llength $::env(CHECK_DBS)] == 0} {
@@ -41,20 +23,30 @@ foreach file $::env(CHECK_DBS) {
     exit 1
   }
   set block [[$db getChip] getBlock]
-  lassign [hold_share $block] count hold_area cell_area
+  if {[catch {hold_cell_share $block} share]} {
+    puts "check_hold_buffers: $share"
+    exit 1
+  }
+  set cell_area [dict get $share cells]
+  lassign [dict get $share all] count hold_area
   if {$cell_area <= 0} {
     puts "check_hold_buffers: $file holds no standard cells"
     exit 1
   }
 
   # A design with SRAM inputs always needs hold buffers, so none means hold repair has not run.
-  set share [expr {100.0 * $hold_area / $cell_area}]
-  set detail [format "%s: %d hold buffers, %.1f of %.1f um2, %.2f%%, limit %.1f%%" \
-    [$block getName] $count $hold_area $cell_area $share $limit_pct]
+  set kinds {}
+  foreach {kind pattern} $hold_cell_kinds {
+    lassign [dict get $share $kind] kind_count kind_area
+    lappend kinds [format "%s %d (%.1f um2)" $kind $kind_count $kind_area]
+  }
+  set share_pct [expr {100.0 * $hold_area / $cell_area}]
+  set detail [format "%s: %d hold cells (%s), %.1f of %.1f um2, %.2f%%, limit %.1f%%" \
+    [$block getName] $count [join $kinds ", "] $hold_area $cell_area $share_pct $limit_pct]
   if {$count == 0} {
     puts "check_hold_buffers: MISS, $detail, so hold repair has not run"
     incr misses
-  } elseif {$share < $limit_pct} {
+  } elseif {$share_pct < $limit_pct} {
     puts "check_hold_buffers: ok, $detail"
   } else {
     puts "check_hold_buffers: MISS, $detail"

@@ -515,22 +515,11 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 report_worst_slack -min -digits 1
 report_cells $block $reports/4_cts_cells.rpt
 
-# Report the hold buffers' share of the cell area
-set hold_area 0.0
-set cell_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
+# Report the hold cells' share of the cell area
+source flow/scripts/hold_cells.tcl
+set share [hold_cell_share $block]
+set cell_area [dict get $share cells]
+lassign [dict get $share all] hold_count hold_area
 set line [format "hold buffers %d, %.1f um2, %.1f%% of %.1f um2 of cells" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 puts "Repair: $line"
 set channel [open $reports/4_cts_clock.rpt a]

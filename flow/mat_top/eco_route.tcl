@@ -54,13 +54,9 @@ if {$violations > 0} {
   puts "ECO: detailed route, $again nets at the markers routed again, $violations violations left"
 }
 
-# Count the hold cells that the ECO added
-set added 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr added
-  }
-}
+# Count the hold cells in the design
+source flow/scripts/hold_cells.tcl
+set added [lindex [dict get [hold_cell_share $block] all] 0]
 puts "ECO: $added hold cells in the design"
 
 write_db $build_dir/5_eco.odb

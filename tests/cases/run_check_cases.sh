@@ -62,9 +62,14 @@ expect_failure boundaries_missing "cannot read" tclsh scripts/compare_boundaries
 expect_failure boundaries_wrong_file "no boundary header" tclsh scripts/compare_boundaries.tcl $work/compare.txt \
   $cases/flat_summary_negative.txt $cases/flat_summary_negative.txt
 
-# Databases with too many hold buffers or SLVT cells, a square partition and a wide channel
+# Databases with too many hold cells, a hold cell of no known step, too many SLVT cells, a square
+# partition and a wide channel
 check_copy hold_buffers_excess "$stage_db" $cases/hold_buffers_excess.tcl "MISS" env CHECK_DBS=$work/hold_buffers_excess.odb \
   openroad -no_init -exit scripts/check_hold_buffers.tcl
+check_copy hold_buffers_flow_cells "$stage_db" $cases/hold_buffers_flow_cells.tcl "MISS" \
+  env CHECK_DBS=$work/hold_buffers_flow_cells.odb openroad -no_init -exit scripts/check_hold_buffers.tcl
+check_copy hold_buffers_unknown_step "$stage_db" $cases/hold_buffers_unknown_step.tcl "matches no hold insertion step" \
+  env CHECK_DBS=$work/hold_buffers_unknown_step.odb openroad -no_init -exit scripts/check_hold_buffers.tcl
 check_copy slvt_excess "$stage_db" $cases/slvt_excess.tcl "MISS" env CHECK_DBS=$work/slvt_excess.odb openroad -no_init -exit scripts/check_slvt.tcl
 check_copy outline_square "$stage_db" $cases/outline_square.tcl "MISS" env CHECK_DB=$work/outline_square.odb \
   openroad -no_init -exit scripts/check_partition_outline.tcl
