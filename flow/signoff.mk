@@ -92,7 +92,7 @@ signoff-checks:
 # runs even when an earlier one fails, so that one run shows all that is open. The sign-off runs
 # stand on lines of their own, because make -n executes every line that calls $(MAKE).
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/signoff.failed
-SIGNOFF_STAGE_JOBS := 6
+SIGNOFF_STAGE_JOBS := 3
 SIGNOFF_TOP_JOBS := 12
 
 # The partition is finished before the top starts, so that the top's abstract comes from the
