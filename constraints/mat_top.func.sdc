@@ -30,6 +30,15 @@ set partition_views [get_lib_cells -quiet */mat_stage]
 if {[llength $partition_views] > 0} {
   set_timing_derate -early 0.905 -cell_delay $partition_views
   set_timing_derate -early 1.05 -cell_check $partition_views
+
+  # The views also read each input's setup 50.6 to 57.1 ps better than flat timing at SS (31.0 to
+  # 32.3 ps at FF, close-3), which a check derate cannot take back, and the top's hold repair spent
+  # that margin on an ingress path that then missed setup by 23.1 ps in flat timing. Setup at the
+  # partitions' clock pins therefore carries 60 ps more uncertainty. A pin's own uncertainty
+  # replaces the clock's for both checks, so hold keeps its 10 ps here too.
+  set partition_clock_pins [get_pins u_stage*/core_clk]
+  set_clock_uncertainty -setup 85 $partition_clock_pins
+  set_clock_uncertainty -hold 10 $partition_clock_pins
 }
 
 # Hold scan enable low, so that every flop takes functional data and every clock gate follows its enable.
