@@ -88,28 +88,42 @@ signoff-checks:
 	  || { echo "own checks: some checks missed or could not run"; exit 1; }
 
 # Sign off both levels, then run the simulations of the netlists and the own checks, and build the
-# hand-off views and read them back. Every step
-# runs even when an earlier one fails, so that one run shows all that is open. The sign-off runs
-# stand on lines of their own, because make -n executes every line that calls $(MAKE).
+# hand-off views and read them back. Every step runs even when an earlier one fails, so that one run
+# shows all that is open. The sign-off runs stand on lines of their own, because make -n executes
+# every line that calls $(MAKE).
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/signoff.failed
 SIGNOFF_STAGE_JOBS := 3
-SIGNOFF_TOP_JOBS := 12
+SIGNOFF_TOP_JOBS := 8
 
 # The partition is finished before the top starts, so that the top's abstract comes from the
 # partition's final database (the top's make file otherwise takes the partition as far as it has
 # come when make starts). The partition's sign-off then runs beside the top's build, each at its
-# pinned thread count, the top's build one step at a time.
+# pinned thread count, the top's build one step at a time. Once the top is finished, its sign-off,
+# the simulations and the own checks run side by side, about 13 cores in all.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory mat_stage-final
 	$(MAKE) --no-print-directory -j 2 signoff-stage signoff-top-build
-	signoff run signoff/mat_top.toml --out $(SIGNOFF_DIR)/mat_top -j $(SIGNOFF_TOP_JOBS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k scan-sim four-state || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory signoff-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j 3 signoff-top signoff-simulations signoff-own-checks
 	$(MAKE) --no-print-directory views check-views || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: some checks failed"; exit 1; fi
 	@echo "signoff: every check passed"
+
+# The top's sign-off, with its output in a log of its own beside the simulations and checks
+signoff-top:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: mat_top, output in $(SIGNOFF_DIR)/mat_top.log"
+	@signoff run signoff/mat_top.toml --out $(SIGNOFF_DIR)/mat_top -j $(SIGNOFF_TOP_JOBS) \
+	  > $(SIGNOFF_DIR)/mat_top.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@grep -a 'SIGNOFF' $(SIGNOFF_DIR)/mat_top.log || { echo "signoff: mat_top gave no verdict"; touch $(SIGNOFF_FAILED); }
+
+signoff-simulations:
+	$(MAKE) --no-print-directory -k scan-sim four-state || touch $(SIGNOFF_FAILED)
+
+# Two flat timing sessions at a time, at FLAT_THREADS each
+signoff-own-checks:
+	$(MAKE) --no-print-directory -j 2 signoff-checks || touch $(SIGNOFF_FAILED)
 
 # The partition's sign-off, with its output in a log of its own while the top builds
 signoff-stage:
@@ -126,4 +140,4 @@ signoff-top-build:
 test-check-cases: $(STAGE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	bash tests/cases/run_check_cases.sh $(STAGE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 
-.PHONY: flat-timing signoff signoff-stage signoff-top-build signoff-checks test-check-cases view-compare $(OWN_CHECKS)
+.PHONY: flat-timing signoff signoff-stage signoff-top signoff-simulations signoff-own-checks signoff-top-build signoff-checks test-check-cases view-compare $(OWN_CHECKS)
