@@ -178,8 +178,18 @@ $(STAGE_DIR)/5_5_slew.odb: $(STAGE_DIR)/5_5_slew.stamp
 	$(call openroad_stage,5_5_slew,flow/mat_stage/slew.tcl)
 	@cat $(STAGE_DIR)/reports/5_5_slew.rpt
 
+# Port timing trim at each corner alone: setup at SS, then hold at FF, as the sign-off times them, by
+# threshold voltages alone (flow/mat_stage/ports.tcl)
+$(STAGE_DIR)/5_6_ports.stamp: $(STAGE_DIR)/5_5_slew.odb FORCE
+	$(call content_stamp,$< flow/mat_stage/ports.tcl $(MAT_STAGE_SDC) $(STAGE_FILES),$(SETTINGS))
+
+$(STAGE_DIR)/5_6_ports.odb: $(STAGE_DIR)/5_6_ports.stamp
+	$(call openroad_stage,5_6_ports_setup,flow/mat_stage/ports.tcl,PORTS_STEP=setup)
+	$(call openroad_stage,5_6_ports_hold,flow/mat_stage/ports.tcl,PORTS_STEP=hold)
+	@cat $(STAGE_DIR)/reports/5_6_ports.rpt
+
 # Final database, netlist, parasitics and timing on them
-$(STAGE_DIR)/6_final.stamp: $(STAGE_DIR)/5_5_slew.odb FORCE
+$(STAGE_DIR)/6_final.stamp: $(STAGE_DIR)/5_6_ports.odb FORCE
 	$(call content_stamp,$< flow/mat_stage/final.tcl $(MAT_STAGE_SDC) $(STAGE_FILES),$(SETTINGS))
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.spef &: $(STAGE_DIR)/6_final.stamp

@@ -8,7 +8,7 @@ set reports $build_dir/reports
 
 # Read the routed and repaired design at SS and FF
 asap7_read_views {ss ff}
-read_db $build_dir/5_5_slew.odb
+read_db $build_dir/5_6_ports.odb
 set block [ord::get_db_block]
 asap7_set_routing $top_layer
 
