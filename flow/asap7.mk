@@ -8,7 +8,7 @@ PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 YOSYS ?= yosys
 OPENROAD ?= openroad
 # Pinned: a stage repeats exactly only at a fixed count. The partition runs alone for
-# most of a build, so it takes 12 threads; the top, built beside the partition's sign-off, takes 8.
+# most of a build, so it takes 12 threads; the top's count is in flow/mat_top.mk.
 THREADS := 12
 
 # Threshold voltages, the first one maps flops and clock buffers
