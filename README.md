@@ -108,8 +108,7 @@ from synthesis to GDS at both levels on the outlines fixed at freeze, with scan 
 chains stitched by location, the H-tree laid by `flow/mat_top/htree.tcl` on every build, the
 partition's tree balanced branch by branch, and port budgets derived from the tree with the clock
 slew at the taps (`scripts/port_budgets.tcl`); the timing ECO of each level on the routed database,
-with clock trim marks that follow the measured arrivals, and the partition's port timing trim at
-each corner alone; the partition's views at the delivered clock slew, read by the top with the
+with clock trim marks that follow the measured arrivals; the partition's views at the delivered clock slew, read by the top with the
 derates that view-probe-1 measured against flat timing and the setup uncertainty at the partitions'
 clock pins that close-3's flat timing called for; the hold cell count over every insertion step; the
 hand-off views (`make views`, read back by `make check-views`); flat timing with each boundary's
