@@ -118,13 +118,11 @@ the own checks and flat timing script, each seen to fail on a bad input (`make t
 
 Open:
 
-- One whole `make signoff` from a clean checkout that passes everything. close-1 and close-2 failed
-  at the partition, close-3's partition signed off only in a second sign-off run, and close-4's
-  partition missed output setup by 2.3 ps at SS. The port timing trim (commit `c0bb4ec`) that
-  corrects close-4's miss has run on a copy of its partition only (ports-trial-1).
-- The rows of `signoff/pending` for close-3's flat setup at the ingress (-23.1 ps) and its tap
-  spread at FF against the port budgets (8.9 ps against 7 ps). close-4 met both (ingress +92.0 ps,
-  tap spread 4.6 ps), but it is not a run of record, so the rows stay until one meets them.
+- No whole `make signoff` from a clean checkout has passed everything yet. The newest, close-4,
+  missed two checks, each a row of `signoff/pending`: the partition's slack (output setup -2.3 ps at
+  SS at 54 of the 587 outputs) and the top's levels, which reads the partition's failed report. The
+  port timing trim (commit `c0bb4ec`) that is meant to correct the partition's miss has run on a copy
+  of close-4's partition only (ports-trial-1).
 - The routed H-tree's west and east taps land apart by a different amount in each layout: 26.8 ps
   at SS in close-3, where the tap trim left 9.2 ps at FF, and 5.1 ps in close-4. The clock tree
   stage has them equal on estimated wires, and the cause in the routed wires has not been found.
